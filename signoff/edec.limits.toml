@@ -78,3 +78,8 @@ load_ff = 3.0
 [[goal]]
 figure = "bench_tokens_per_cycle"
 min = 0.8
+
+# outline frozen with the RTL: a 283.392 x 189.000 um core in a 285.552 x 191.160 um die
+[[goal]]
+figure = "die_area_um2"
+max = 54586.2
