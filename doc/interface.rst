@@ -115,7 +115,7 @@ Table packets
 A table packet's payload is a bitstream in the same bit order as group data.
 Fields are read least significant bit first. Prefix code words are read first
 bit first, so the first bit read is the most significant bit of the canonical
-code word, as in RFC 7932 (Brotli), section 3.1.
+code word, as in the Brotli compressed data format, section 3.1.
 
 =============================== =========== ============================================================
 Field                           Bits        Meaning
@@ -131,7 +131,7 @@ Field                           Bits        Meaning
 each cluster, in order:
 ``hybrid_config``               10          split exponent (4), msb_in_token (3), lsb_in_token (3)
 ``alphabet``                    1, 4, n     0: one symbol. 1: nbits (4), then n = nbits bits, size 1 + 2^nbits + n
-prefix code                                 only for an alphabet of two or more: RFC 7932 section 3.4 or 3.5
+prefix code                                 only for an alphabet of two or more (Brotli compressed data format, section 3.4 or 3.5)
 =============================== =========== ============================================================
 
 A hybrid-integer configuration is read as split exponent first (4 bits),
@@ -139,8 +139,8 @@ then msb_in_token (3 bits), then lsb_in_token (3 bits). Context entries beyond
 ``context_last`` read as cluster 0. The rest of the packet after the last
 cluster is padding and is ignored.
 
-Prefix codes follow RFC 7932 sections 3.4 (simple) and 3.5 (complex), with
-these choices:
+Prefix codes follow the Brotli compressed data format, sections 3.4 (simple)
+and 3.5 (complex), with these choices:
 
 * ``ALPHABET_BITS`` is the bit length of ``size - 1`` (8 for 256 symbols).
 * The code-length code's lengths use the fixed code of section 3.5. In read
@@ -155,7 +155,7 @@ these choices:
 * A code with one symbol (a simple code with NSYM = 1, or an alphabet of one)
   has code length 0 and consumes no bits when decoded.
 * Canonical code words are assigned by increasing length, then increasing
-  symbol, starting at 0 (RFC 1951, section 3.2.2).
+  symbol, starting at 0 (the DEFLATE compressed data format, section 3.2.2).
 
 The build fails with status code 1 on the first fault, and the tables stay
 invalid until a later table packet builds without one. A fault found before the

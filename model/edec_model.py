@@ -498,7 +498,7 @@ def huffman_lengths(counts, limit):
 
 
 def canonical_codes(lengths):
-    """Code words as in RFC 1951 section 3.2.2: {symbol: (code, length)}."""
+    """Code words as in the DEFLATE compressed data format, section 3.2.2: {symbol: (code, length)}."""
     counts = [0] * (MAX_CODE_LENGTH + 2)
     for length in lengths.values():
         if length:
