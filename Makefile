@@ -16,9 +16,9 @@ KIT_UPDATE_DIR := build/kit_update
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan grid scan stitch place clock-tree repair global-route route final gds views \
+.PHONY: all synth floorplan grid scan stitch place clock-tree restitch repair global-route route final gds views \
   picture signoff checks check-floorplan check-floorplan-test check-final clock-report equivalence clean \
-  kit-update eco check-eco check-eco-test eco-signoff
+  kit-update eco check-eco check-eco-test eco-signoff hold-report decap-report
 
 all: gds views checks
 
@@ -29,6 +29,7 @@ scan: $(BUILD_DIR)/scan.odb
 stitch: $(BUILD_DIR)/stitch.odb
 place: $(BUILD_DIR)/place.odb
 clock-tree: $(BUILD_DIR)/clock_tree.odb
+restitch: $(BUILD_DIR)/restitch.odb
 repair: $(BUILD_DIR)/repair.odb
 global-route: $(BUILD_DIR)/global_route.odb
 route: $(BUILD_DIR)/route.odb
@@ -57,7 +58,7 @@ $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/grid.odb flow/scan_swap.tcl $(FLOW_SCRIPTS)
 $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/scan.odb flow/global_place.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	$(LAYOUT) flow/global_place.tcl 2>&1 | tee $(BUILD_DIR)/global_place.log
 
-$(BUILD_DIR)/stitch.odb: $(BUILD_DIR)/global_place.odb flow/scan_stitch.tcl $(FLOW_SCRIPTS)
+$(BUILD_DIR)/stitch.odb: $(BUILD_DIR)/global_place.odb flow/scan_stitch.tcl flow/scan_common.tcl $(FLOW_SCRIPTS)
 	$(LAYOUT) flow/scan_stitch.tcl 2>&1 | tee $(BUILD_DIR)/stitch.log
 
 $(BUILD_DIR)/stitch.v $(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/stitch.odb
@@ -70,7 +71,12 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/stitch.odb flow/detail_place.tcl $(FLOW_SCR
 $(BUILD_DIR)/clock_tree.odb: $(BUILD_DIR)/place.odb flow/clock_tree.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	$(LAYOUT) flow/clock_tree.tcl 2>&1 | tee $(BUILD_DIR)/clock_tree.log
 
-$(BUILD_DIR)/repair.odb: $(BUILD_DIR)/clock_tree.odb flow/repair.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(BUILD_DIR)/restitch.odb: $(BUILD_DIR)/clock_tree.odb flow/scan_restitch.tcl flow/scan_common.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+	$(LAYOUT) flow/scan_restitch.tcl 2>&1 | tee $(BUILD_DIR)/restitch.log
+
+$(BUILD_DIR)/restitch_chains.txt: $(BUILD_DIR)/restitch.odb
+
+$(BUILD_DIR)/repair.odb: $(BUILD_DIR)/restitch.odb flow/repair.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	$(LAYOUT) flow/repair.tcl 2>&1 | tee $(BUILD_DIR)/repair.log
 
 $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/repair.odb flow/global_route.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
@@ -159,6 +165,19 @@ clock-report: $(BUILD_DIR)/final.odb views
 	    CLOCK_CORNER=$$corner $(LAYOUT) scripts/clock_report.tcl || status=1; done; exit $$status; } \
 	  2>&1 | tee $(BUILD_DIR)/clock_report.log
 
+# hold slack before repair and what the repair's delay cells drive
+hold-report: $(BUILD_DIR)/final.odb
+	$(LAYOUT) scripts/hold_histogram.tcl 2>&1 | tee $(BUILD_DIR)/hold_histogram.log
+	python3 scripts/hold_cells.py $(BUILD_DIR)/final.v | tee $(BUILD_DIR)/hold_cells.txt
+
+# decoupling capacitance of the fill, from the kit's cell netlist
+DECAP_NETLIST := $(PDK_ROOT)/asap7/netlist/asap7sc7p5t_28_L.cdl
+DECAP_LIBERTY := $(shell echo 'source flow/settings.tcl; puts [lindex [kit_libs LVT TT] 1]' | tclsh)
+
+decap-report: $(BUILD_DIR)/final.odb scripts/decap_capacitance.py
+	python3 scripts/decap_capacitance.py $(BUILD_DIR)/final.def $(DECAP_NETLIST) $(DECAP_LIBERTY) \
+	  | tee $(BUILD_DIR)/decap_report.txt
+
 equivalence: $(BUILD_DIR)/synth.v
 	$(EQUIVALENCE) 2>&1 | tee $(BUILD_DIR)/equivalence.log
 
@@ -168,9 +187,9 @@ equivalence: $(BUILD_DIR)/synth.v
 signoff: gds views eco
 	signoff run signoff/edec.toml
 	signoff run signoff/edec_eco.toml
-	$(MAKE) checks check-final clock-report reset-sim check-eco check-eco-test
-	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/final_sim.v
-	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_DIR)/final_sim.v
+	$(MAKE) checks check-final clock-report reset-sim check-eco check-eco-test decap-report
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/final_sim.v SCAN_CHAINS=$(BUILD_DIR)/restitch_chains.txt
+	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_DIR)/final_sim.v SCAN_CHAINS=$(BUILD_DIR)/restitch_chains.txt
 
 clean:
 	rm -rf $(BUILD_DIR)

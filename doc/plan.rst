@@ -245,9 +245,10 @@ core at 54%                        53,599
 
 The core is 283.4 x 189.0 um (3:2 rounded to the row and column grid), in a
 die of 285.6 x 191.2 um with a 1.08 um margin. The keep-out is the die's
-northeast fifth by quarter, 57.2 x 47.8 um, from (228.6, 143.4) to the corner.
+northeast fifth by quarter, rounded out to the site and row grid, so it runs
+57.132 x 48.060 um from (228.420, 143.100) to the corner.
 It holds no rows, cells or macros, a routing blockage covers M1 to M4 in it,
-and the grid script cuts every grid shape and via out of it.
+and the grid script cuts every grid shape below M8 and every via out of it.
 
 Each lane is a column a quarter of the core wide (70.9 um), lane 0 at the
 west. In a column the two descriptor memories are stacked at the west edge
@@ -260,7 +261,7 @@ to back, and the outer stacks sit on the core's west and east edges. Stacked
 memories stand 0.96 um (20 tracks) apart, because abutted ones left spacing
 faults at the pins near each memory's top edge. All stacks start on an 8 um
 south band, so the tall stacks end at 1.08 + 8 + 126 + 2 x 0.96 = 137.0 um,
-6.4 um below the keep-out (the script stops below 2.5 um). The north band,
+6.1 um below the keep-out (the script stops below 2.5 um). The north band,
 from 137 um up and west of the keep-out, holds the packet unit, the table
 builder and the lane FIFOs, under the bitstream pins.
 
@@ -292,8 +293,11 @@ M8, M9    1.6 um     10.8 um    mesh, M9 straps are the block's pins
 
 Signals route on M2 to M7, so the straps there take about 4% of M5's tracks,
 11% of M6's and 10% of M7's. M8 and M9 carry no signals, so they are dense.
-The straps stop at the keep-out's south and west edges, and the grid script
-removes every via inside it and stops if a strap would run along its edge.
+The straps on M5 to M7 stop at the keep-out's south and west edges, and the
+M8 and M9 mesh crosses it without vias. The grid script removes every via
+inside it and stops if a strap would run along its edge. Signal wires on M5
+to M7 may cross it, as the specification allows. The LEF abstract leaves M1
+to M4 and the threshold layers open over it, for the chip's monitor.
 
 The specification allows 3% static drop per rail, 21 mV at the typical
 corner's 0.7 V where the drop is judged. Each memory is taken at 3 mW, as the
@@ -355,3 +359,13 @@ location after the first global placement into 16 chains, 0 to 14 on
 ``core_clk`` and 15 on ``fab_clk``. SDFH has only QN, so the chains invert.
 Clock gates (ICGx2 in the lane wrapper, and the gates that synthesis infers)
 take ``scan_en`` on SE. In shift mode both clocks run at 10 ns from the tester.
+
+Once the clock trees stand, the chains are cut again from groups of flops
+that share a leaf of the tree (``flow/scan_restitch.tcl``). A link between
+two leaves sees their skew and the derate of both branches, while a link
+within a leaf shares the whole clock path, so at FF it had about 19 ps of hold
+slack against 11.5 ps across leaves. The groups are taken south to north
+into the same 16 chains with the same lengths and ports, and each chain runs
+west to east through its groups. That leaves about 750 links across leaves
+instead of about 6,100, and the hold repair puts far fewer delay cells on the
+shift path (``runs/scan_restitch.rst``).

@@ -3,7 +3,7 @@
 source flow/common.tcl
 
 read_kit
-read_db [file join $build_dir clock_tree.odb]
+read_db [file join $build_dir restitch.odb]
 set_layer_settings
 
 # Port budgets count from the registers' mean clock arrival once the trees

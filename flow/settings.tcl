@@ -106,7 +106,9 @@ set clock_max_skew 30
 set clock_max_slew 60
 
 # finishing
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+# Decoupling cells take every gap that they fit, plain fill the rest.
+set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
+set fill_cells [concat $decap_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}]
 set rc_rules $platform_dir/rcx_patterns.rules
 set gds_files [list $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
 set klayout_tech $platform_dir/KLayout/asap7.lyt

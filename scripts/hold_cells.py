@@ -16,27 +16,53 @@ for match in re.finditer(r"^\s*(\w+_ASAP7_75t_\w+|fakeram\w*)\s+(\S+)\s*\((.*?)\
 if not instances:
     sys.exit(f"ERROR: no cell instance in {sys.argv[1]}")
 
+# SRAM buses are connected as concatenations of nets
 loads = collections.defaultdict(list)
 for master, name, pins in instances:
     for pin, net in pins.items():
         if pin not in OUTPUTS:
-            loads[net].append((master, name, pin))
+            for bit in net.strip("{}").split(","):
+                loads[bit.strip()].append((master, name, pin))
+
+def kind(load_master, load_name, pin):
+    if load_name.startswith("hold"):
+        return "another hold cell"
+    if load_master.startswith("SDF") and pin == "SI":
+        return "scan flop SI"
+    if load_master.startswith(("SDF", "DFF")) and pin == "D":
+        return "flop D"
+    if load_master.startswith("fakeram"):
+        return "SRAM pin"
+    return "other logic"
+
 
 hold_cells = [(master, name, pins) for master, name, pins in instances if name.startswith("hold")]
+by_name = {name: pins for master, name, pins in hold_cells}
 driven = collections.Counter()
 for master, name, pins in hold_cells:
-    for load_master, load_name, pin in loads[pins.get("Y", "")]:
-        if load_name.startswith("hold"):
-            driven["another hold cell"] += 1
-        elif load_master.startswith("SDF") and pin == "SI":
-            driven["scan flop SI"] += 1
-        elif load_master.startswith(("SDF", "DFF")) and pin == "D":
-            driven["flop D"] += 1
-        elif load_master.startswith("fakeram"):
-            driven["SRAM pin"] += 1
-        else:
-            driven["other logic"] += 1
+    for load in loads[pins.get("Y", "")]:
+        driven[kind(*load)] += 1
+
+# Chains of delay cells are charged to the pins at their far end.
+ends = collections.Counter()
+for master, name, pins in hold_cells:
+    seen = set()
+    todo = [name]
+    kinds = set()
+    while todo:
+        cell = todo.pop()
+        if cell in seen:
+            continue
+        seen.add(cell)
+        for load in loads[by_name[cell].get("Y", "")]:
+            if load[1].startswith("hold"):
+                todo.append(load[1])
+            else:
+                kinds.add(kind(*load))
+    ends[" and ".join(sorted(kinds)) or "nothing"] += 1
 
 print(f"instances {len(instances)} (taps and SRAMs included), hold cells {len(hold_cells)}")
-for kind, count in driven.most_common():
-    print(f"hold cells driving {kind}: {count}")
+for what, count in driven.most_common():
+    print(f"hold cells driving {what}: {count}")
+for what, count in ends.most_common():
+    print(f"hold cells whose chain ends on {what}: {count}")

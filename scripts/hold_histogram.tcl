@@ -1,10 +1,10 @@
-# Hold slack at the scan and data pins of the clock-tree database, before any
-# hold repair, in 5 ps bins
+# Hold slack at the scan and data pins of the restitched database, before
+# any hold repair, in 5 ps bins
 
 source flow/common.tcl
 
 read_kit
-read_db [file join $build_dir clock_tree.odb]
+read_db [file join $build_dir restitch.odb]
 set_layer_settings
 set ::clock_tree_built 1
 read_constraints constraints/edec_flow.sdc
