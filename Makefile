@@ -17,7 +17,7 @@ KIT_UPDATE_DIR := build/kit_update
 include tools/tools.mk
 
 .PHONY: all synth floorplan grid scan stitch place clock-tree restitch repair global-route route final gds views \
-  picture signoff checks check-floorplan check-floorplan-test check-final clock-report equivalence clean \
+  picture picture-routed signoff checks check-floorplan check-floorplan-test check-final clock-report equivalence clean \
   kit-update eco check-eco check-eco-test eco-signoff hold-report decap-report
 
 all: gds views checks
@@ -37,6 +37,7 @@ final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 views: $(foreach corner,$(CORNERS),$(VIEW_DIR)/edec_$(corner).lib) $(VIEW_DIR)/edec.lef
 picture: $(PICTURE)
+picture-routed: $(dir $(PICTURE))edec_routed.png
 
 # synthesis and floorplan
 
@@ -102,9 +103,16 @@ $(VIEW_DIR)/edec.lef: $(BUILD_DIR)/final.odb flow/abstract.tcl $(FLOW_SCRIPTS)
 	mkdir -p $(VIEW_DIR)
 	$(LAYOUT) flow/abstract.tcl 2>&1 | tee $(BUILD_DIR)/abstract.log
 
-$(PICTURE): $(BUILD_DIR)/final.odb scripts/layout_picture.tcl
+# The README's picture: placed cells coloured by unit, the SRAMs, keep-out and
+# pins, drawn from the final DEF. The routed view is picture-routed's.
+$(PICTURE): $(BUILD_DIR)/final.odb scripts/layout_picture.py flow/settings.tcl
+	klayout -zz -rd def_file=$(BUILD_DIR)/final.def -rd picture=$@ \
+	  -r scripts/layout_picture.py 2>&1 | tee $(BUILD_DIR)/picture.log
+	test -s $@
+
+$(dir $(PICTURE))edec_routed.png: $(BUILD_DIR)/final.odb scripts/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD_DIR) PICTURE=$@ \
-	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl 2>&1 | tee $(BUILD_DIR)/picture.log
+	  openroad -no_init -no_splash -exit scripts/routed_picture.tcl 2>&1 | tee $(BUILD_DIR)/picture_routed.log
 	test -s $@
 
 # ECO for the late kit update, on the signed-off layout

@@ -1,4 +1,4 @@
-# Picture of the final edec layout
+# Routed picture of the final edec layout
 
 source flow/settings.tcl
 
@@ -10,7 +10,7 @@ read_def [file join $::env(BUILD_DIR) final.def]
 
 # Fill, the rails on M1 and M2 and the top straps hide the cells and the
 # routing, so the picture leaves them out.
-save_image -resolution 0.5 \
+save_image -resolution 0.3 \
   -display_option {Instances/Physical/* false} \
   -display_option {Layers/M1 false} \
   -display_option {Layers/M2 false} \
