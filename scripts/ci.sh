@@ -21,7 +21,10 @@ make scan-sim scan-sim-test reset-sim reset-sim-test
 # synthesized netlist against the RTL
 make equivalence
 
-# constraints and taps of the placed design, both modes
+# constraints and taps of the placed design, both modes, at both levels; the
+# ECO level reads the kit update's extraction rules
 signoff run signoff/edec.toml --early build/edec/place.def -j "$jobs"
+make kit-update
+signoff run signoff/edec_eco.toml --early build/edec/place.def -j "$jobs"
 
 echo "CI PASSED"
