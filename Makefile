@@ -18,7 +18,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan grid scan stitch place clock-tree restitch repair global-route route final gds views \
   picture picture-routed signoff checks check-floorplan check-floorplan-test check-final clock-report equivalence clean \
-  kit-update eco check-eco check-eco-test eco-signoff hold-report decap-report
+  kit-update eco check-eco check-eco-test eco-signoff hold-report decap-report eco-loops
 
 all: gds views checks
 
@@ -151,6 +151,34 @@ check-eco-test: $(BUILD_DIR)/place.odb
 eco-signoff: eco
 	signoff run signoff/edec_eco.toml
 	$(MAKE) check-eco
+
+# The token loops at SS and the scan links' hold at FF, on the baseline at the
+# old RC and on the ECO at the new, and the withdrawn cells in every stage.
+# The folders can point at a copy of both levels.
+ECO_LOOPS_BASELINE := $(BUILD_DIR)
+ECO_LOOPS_ECO := $(ECO_DIR)
+ECO_LOOPS_KIT := $(KIT_UPDATE_DIR)
+ECO_LOOPS_DIR := $(ECO_DIR)/eco_loops
+ECO_LOOPS_STAGES := scan place clock_tree restitch repair global_route route final
+
+eco-loops: $(ECO_LOOPS_BASELINE)/synth.v $(foreach stage,$(ECO_LOOPS_STAGES),$(ECO_LOOPS_BASELINE)/$(stage).odb) \
+  $(ECO_LOOPS_BASELINE)/views/edec_slow.lib $(ECO_LOOPS_BASELINE)/views/edec_fast.lib \
+  $(ECO_LOOPS_ECO)/final.odb $(ECO_LOOPS_ECO)/views/edec_slow.lib $(ECO_LOOPS_ECO)/views/edec_fast.lib \
+  $(ECO_LOOPS_KIT)/setRC.tcl scripts/eco_loops.tcl scripts/withdrawn_cells.py
+	mkdir -p $(ECO_LOOPS_DIR)
+	rm -f $(ECO_LOOPS_DIR)/*.txt
+	for check in setup hold; do \
+	  corner=$$(if [ $$check = setup ]; then echo slow; else echo fast; fi); \
+	  LOOP_CHECK=$$check LOOP_RC=old LOOP_OUT=$(ECO_LOOPS_DIR) LOOP_KIT= LOOP_BEFORE= \
+	    LOOP_DATABASE=$(ECO_LOOPS_BASELINE)/final.odb LOOP_SPEF=$(ECO_LOOPS_BASELINE)/views/edec_$$corner.spef \
+	    $(LAYOUT) scripts/eco_loops.tcl 2>&1 | tee $(ECO_LOOPS_DIR)/old_$$check.log; \
+	  LOOP_CHECK=$$check LOOP_RC=new LOOP_OUT=$(ECO_LOOPS_DIR) LOOP_KIT=$(ECO_LOOPS_KIT) \
+	    LOOP_DATABASE=$(ECO_LOOPS_ECO)/final.odb LOOP_SPEF=$(ECO_LOOPS_ECO)/views/edec_$$corner.spef \
+	    LOOP_BEFORE=$(ECO_LOOPS_DIR)/old_$$check.txt \
+	    $(LAYOUT) scripts/eco_loops.tcl 2>&1 | tee $(ECO_LOOPS_DIR)/new_$$check.log; \
+	done
+	python3 scripts/withdrawn_cells.py --baseline $(ECO_LOOPS_BASELINE) --eco $(ECO_LOOPS_ECO) \
+	  --out $(ECO_LOOPS_DIR)/withdrawn_cells.txt 2>&1 | tee $(ECO_LOOPS_DIR)/withdrawn_cells.log
 
 # checks
 
