@@ -18,7 +18,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan grid scan stitch place clock-tree restitch repair global-route route final gds views \
   picture picture-routed signoff checks check-floorplan check-floorplan-test check-final clock-report equivalence clean \
-  kit-update eco check-eco check-eco-test eco-signoff hold-report decap-report eco-loops
+  kit-update eco check-eco check-eco-test eco-signoff hold-report decap-report pin-table eco-loops
 
 all: gds views checks
 
@@ -200,6 +200,16 @@ clock-report: $(BUILD_DIR)/final.odb views
 	{ status=0; for corner in $(CORNERS); do \
 	    CLOCK_CORNER=$$corner $(LAYOUT) scripts/clock_report.tcl || status=1; done; exit $$status; } \
 	  2>&1 | tee $(BUILD_DIR)/clock_report.log
+
+# Tables of the integration notes from the built layout. The target has no
+# prerequisites so that it never starts the flow, and the script stops on a
+# missing input. The final netlist's chains are the restitched ones where the
+# flow wrote them.
+PIN_TABLE_CHAINS = $(firstword $(wildcard $(BUILD_DIR)/restitch_chains.txt) $(BUILD_DIR)/scan_chains.txt)
+
+pin-table:
+	python3 scripts/pin_table.py --def $(BUILD_DIR)/final.def --chains $(PIN_TABLE_CHAINS) \
+	  --clock-report $(BUILD_DIR)/clock_report.log --out doc/integration_pins.rst
 
 # hold slack before repair and what the repair's delay cells drive
 hold-report: $(BUILD_DIR)/final.odb
