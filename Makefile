@@ -211,6 +211,24 @@ pin-table:
 	python3 scripts/pin_table.py --def $(BUILD_DIR)/final.def --chains $(PIN_TABLE_CHAINS) \
 	  --clock-report $(BUILD_DIR)/clock_report.log --out doc/integration_pins.rst
 
+# The hand-off views read in a two-copy top and held against the block's own
+# timing, a corner at a time. VIEWS_BUILD names the folder of final.odb and
+# views/, and an ECO's own timing takes the updated kit's Liberty.
+VIEWS_BUILD := $(BUILD_DIR)
+VIEWS_KIT := $(if $(filter $(ECO_DIR),$(VIEWS_BUILD)),$(KIT_UPDATE_DIR))
+VIEWS_OUT = build/views_check/$(notdir $(VIEWS_BUILD))
+
+.PHONY: views-check
+views-check: LAYOUT_THREADS := 4
+views-check:
+	mkdir -p $(VIEWS_OUT)
+	{ status=0; for corner in $(CORNERS); do \
+	    export VIEWS_CORNER=$$corner VIEW_DIR=$(VIEWS_BUILD)/views VIEWS_BUILD=$(VIEWS_BUILD) \
+	      VIEWS_KIT=$(VIEWS_KIT) VIEWS_OUT=$(VIEWS_OUT); \
+	    { VIEWS_STEP=block $(LAYOUT) scripts/views_check.tcl && \
+	      VIEWS_STEP=top $(LAYOUT) scripts/views_check.tcl; } || status=1; done; exit $$status; } \
+	  2>&1 | tee $(VIEWS_OUT)/views_check.log
+
 # hold slack before repair and what the repair's delay cells drive
 hold-report: $(BUILD_DIR)/final.odb
 	$(LAYOUT) scripts/hold_histogram.tcl 2>&1 | tee $(BUILD_DIR)/hold_histogram.log
