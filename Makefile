@@ -247,11 +247,15 @@ equivalence: $(BUILD_DIR)/synth.v
 
 # Everything from a clean checkout, the baseline and the ECO, both sign-off
 # runs, then the project's own checks. The scan and reset simulations are
-# required targets.
+# required targets, and the committed pin tables must match the layout.
 signoff: gds views eco
 	signoff run signoff/edec.toml
 	signoff run signoff/edec_eco.toml
-	$(MAKE) checks check-final clock-report reset-sim check-eco check-eco-test decap-report
+	$(MAKE) checks check-final clock-report reset-sim check-eco check-eco-test decap-report eco-loops
+	$(MAKE) views-check
+	$(MAKE) views-check VIEWS_BUILD=$(ECO_DIR)
+	$(MAKE) pin-table
+	git diff --exit-code doc/integration_pins.rst
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/final_sim.v SCAN_CHAINS=$(BUILD_DIR)/restitch_chains.txt
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_DIR)/final_sim.v SCAN_CHAINS=$(BUILD_DIR)/restitch_chains.txt
 
