@@ -248,9 +248,12 @@ equivalence: $(BUILD_DIR)/synth.v
 # Everything from a clean checkout, the baseline and the ECO, both sign-off
 # runs, then the project's own checks. The scan and reset simulations are
 # required targets, and the committed pin tables must match the layout.
+# SIGNOFF_FLAGS=--release holds both runs to the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: gds views eco
-	signoff run signoff/edec.toml
-	signoff run signoff/edec_eco.toml
+	signoff run signoff/edec.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/edec_eco.toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks check-final clock-report reset-sim check-eco check-eco-test decap-report eco-loops
 	$(MAKE) views-check
 	$(MAKE) views-check VIEWS_BUILD=$(ECO_DIR)
