@@ -300,9 +300,13 @@ to M7 may cross it, as the specification allows. The LEF abstract leaves M1
 to M4 and the threshold layers open over it, for the chip's monitor.
 
 The specification allows 3% static drop per rail, 21 mV at the typical
-corner's 0.7 V where the drop is judged. Each memory is taken at 3 mW, as the
-specification says, because the macros have no characterized power, so the
-20 memories draw 60 mW on top of about 68 mW of logic in the workload run.
+corner's 0.7 V where the drop is judged. The macros have no characterized
+power, so the sign-off configuration adds 3 mW to each memory, as the
+specification says. The memory models' own Liberty tables give each about
+2.6 mW more in the workload run, and the sign-off command counts both, so the
+20 memories draw 111 mW (60 mW of it assumed) and the logic 17 mW of the
+128 mW. That is more than 3 mW a memory, so power and drop err on the safe
+side.
 Bumps stand on a 50 um pitch for each rail, VDD at (25 + 50 i, 25 + 50 j) and
 VSS at (50 + 50 i, 25 + 50 j), and each is a 16 um pad on the nearest M9 strap
 of its net, fed along those 16 um (``scripts/feed_points.py`` writes the
@@ -346,10 +350,12 @@ the ECO with the same limits at the updated extraction rules, and its frozen
 table holds the ports, every cell and connection and the clock tree to the
 baseline's netlist.
 
-On the signed-off layout the update cost the worst setup path at SS 8.3 ps
-(+100.6 to +92.3 ps in the sign-off runs), and hold at FF went from +9.6 to
-+10.8 ps. No cell was withdrawn and nothing missed, so the ECO changed no
-instance, and both levels passed sign-off (see the run records).
+On the signed-off layout (commit 76870e9) the update cost the worst setup
+path at SS 8.3 ps (+99.1 to +90.8 ps in the sign-off runs), and hold at FF
+went from +8.8 to +10.9 ps. No cell was withdrawn and nothing missed, so the
+ECO changed no instance, and both levels passed sign-off. The memory legs of
+every lane's token loop lose 7 to 12 ps to the update
+(``runs/eco_loops.rst``).
 
 Test
 ----
