@@ -1,0 +1,355 @@
+Nannyberry-EDEC integration
+===========================
+
+The image decode chip carries two copies of Nannyberry-EDEC. Each copy is a
+flat hard macro of 285.552 x 191.160 um on ASAP7 with 20 SRAM macros inside,
+closed at 900 MHz on ``core_clk`` and 800 MHz on ``fab_clk`` at SS (0.63 V,
+100 C). The bitstream pins on the north edge face the NoC read DMA, the four
+token streams on the south edge face the coefficient reconstruction block,
+and clocks, resets and scan inputs enter on the west edge. Every figure below
+names the run or file that produced it, and the tables that depend on the
+layout are generated from it by ``make pin-table`` (see `Pins`_).
+
+Views
+-----
+
+The build writes one set of views for the baseline and one for the ECO that
+re-closed the block after the late kit update. Use the ECO's set. Its Liberty
+and SPEF files were timed and extracted with the updated kit's Liberty files
+and extraction rules. On the layout of commit 76870e9 the ECO stage
+(``make eco``, ``build/edec_eco/eco.log``) added, removed, resized and moved
+no cell and rerouted no net, so its layout, and with it the GDS, abstract,
+netlists and SDC, are the baseline's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 20 20
+
+   * - View
+     - File, under ``build/edec/`` and ``build/edec_eco/``
+     - Baseline target
+     - ECO target
+   * - GDS
+     - ``final.gds``
+     - ``make gds``
+     - ``make eco``
+   * - LEF abstract
+     - ``views/edec.lef``
+     - ``make views``
+     - ``make eco``
+   * - Liberty, per corner
+     - ``views/edec_slow.lib``, ``edec_typical.lib``, ``edec_fast.lib``
+     - ``make views``
+     - ``make eco``
+   * - SPEF, per corner
+     - ``views/edec_slow.spef``, ``edec_typical.spef``, ``edec_fast.spef``
+     - ``make views``, with the Liberty
+     - ``make eco``
+   * - netlist
+     - ``final.v``
+     - ``make final``, under ``make gds`` and ``make views``
+     - ``make eco``
+   * - netlist for gate-level simulation, without taps
+     - ``final_sim.v``
+     - ``make final``
+     - ``make eco``
+   * - hand-off SDC
+     - ``views/edec.sdc``
+     - ``make final``
+     - ``make eco``
+
+The corners are the kit's SS, TT and FF libraries (``flow/settings.tcl``).
+ASAP7 has one set of extraction rules, so the three SPEF files of a set hold
+the same parasitics. ``flow/views.tcl`` writes each corner's Liberty in a
+layout tool session of its own, because with several corners loaded the fast
+view would get the slow corner's clock-to-output and hide hold misses at the
+top. It times the block with ``views/edec.sdc``, which is the implementation
+SDC without its ``set_driving_cell`` lines, because the model would otherwise
+count the driving cell into every arc and the top adds its own driver. That
+SDC holds the functional clocks with ``scan_en`` left free and refers its port
+budgets to register clock pins inside the block, so it serves flat timing of
+a copy, not the top's own constraints. The Liberty views carry timing only (no
+power), and they give each clock pin its insertion delay as minimum and
+maximum clock tree paths.
+
+Copies and placement
+--------------------
+
+The plan says only that the chip carries two copies, and neither the plan nor
+the interface specification fixes their orientation or position. Nothing is
+shared between the copies inside the block. Each copy has its own clock,
+reset, bitstream, token and scan pins, so each copy's resets follow the
+interface specification's Resets section on their own, and each copy's clock
+pins must meet the insertion delay in `Clocks and port budgets`_ even where
+both copies are fed from one chip clock.
+
+The tables in this note are for a copy placed in R0. A copy mirrored about
+the y axis (MY) keeps the DMA on the north edge but has lane 0 at the east
+and its keep-out in the northwest corner. A copy mirrored about the x
+axis (MX) turns the token streams to the north. Whatever the orientation, the
+copy's lower left corner must put its signal pins on the top's routing tracks:
+
+.. include:: integration_pins.rst
+   :start-after: .. begin tracks
+   :end-before: .. end tracks
+
+The static IR figures below hold only for a copy whose bumps fall where the
+analysis put them, relative to the copy's origin, and the keep-out travels
+with each copy.
+
+``make views-check`` (``scripts/views_check.tcl``) reads the views with two
+instances of the block in a small top, as the chip will, and holds every
+Liberty arc against the block's own timing. It passed at SS, TT and FF on both
+levels of this layout (the run record *Hand-off views in a two-copy top*).
+Every clocked arc agrees with the block to within 1.0 ps, and both copies
+time alike. The same record explains three differences that a chip top should
+know about. The reset arcs include the synchronizer's clock latency, which the
+block's reset exception ignores. The clock-to-output arcs carry no derate, so
+the top must keep the 5% derate on the copies. A top with ideal clocks sees up
+to 56 ps more input margin on ``core_clk`` than the block was closed against,
+because the budgets count from the mean clock arrival at the block's registers
+(`Clocks and port budgets`_).
+
+Pins
+----
+
+The pins lie on M5 on the north and south edges and on M4 on the west and
+east edges, each on a track. The edges follow the plan's Floorplan section.
+The bitstream and fabric pins sit on the north edge west of the keep-out, and
+each token stream's pins sit on the south edge under its own lane, lane 0 at
+the west. ``core_*``, ``scan_en`` and ``scan_in`` are on the west edge, and
+``scan_out`` is on the east edge below the keep-out. The pin placer chose the
+order within an edge and kept each token stream's pins together.
+
+.. include:: integration_pins.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
+
+.. include:: integration_pins.rst
+   :start-after: .. begin south
+   :end-before: .. end south
+
+.. include:: integration_pins.rst
+   :start-after: .. begin north
+   :end-before: .. end north
+
+.. include:: integration_pins.rst
+   :start-after: .. begin west
+   :end-before: .. end west
+
+.. include:: integration_pins.rst
+   :start-after: .. begin east
+   :end-before: .. end east
+
+The supply pins are the M9 straps of the grid, and the chip's bumps land on
+them:
+
+.. include:: integration_pins.rst
+   :start-after: .. begin supply
+   :end-before: .. end supply
+
+``scripts/pin_table.py`` writes these tables from the final DEF, the scan
+chain list and the clock report, and ``make pin-table`` runs it on
+``build/edec/``. It reads the port list of the RTL top and stops with an
+error when the DEF is missing or has no ``PINS`` section, when a line inside
+``PINS`` cannot be read, when a pin lies on no die edge, when an edge's pins
+differ from the ports that the plan puts there, when a token stream leaves
+its lane's order, or when a pin is off its track, and it then leaves the old
+tables in place. It also reads ``clock_report.log``, so ``make clock-report``
+must have run on the same layout. Run both again after every change of the
+layout.
+
+Clocks and port budgets
+-----------------------
+
+Every functional port is registered right behind its pin (the plan's Clocks
+and resets section). The budgets are those of ``constraints/edec_func.sdc``,
+applied to the ports by ``constraints/edec_ports.sdc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 24 20
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+     - Left inside
+   * - ``bs_valid``, ``bs_data`` in, ``bs_ready``, ``bs_room`` out
+     - fab_clk
+     - 560 ps
+     - 650 ps
+   * - ``tokN_credit`` in, ``tokN_valid``, ``tokN_value``, ``tokN_ctx`` out
+     - core_clk
+     - 390 ps
+     - 686 ps
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``, ``scan_en``
+     - core_clk
+     - 40% of the period, 444 ps
+     -
+   * - ``scan_in[15]``, ``scan_out[15]``, ``scan_en``
+     - fab_clk
+     - 40% of the period, 500 ps
+     -
+   * - ``core_rst_n``, ``fab_rst_n``
+     - none
+     - bounded by 1,111 ps, no hold check
+     -
+
+The minimum input and output delays are 0 ps, every input is driven by
+BUFx2_ASAP7_75t_L and every output sees 3 fF. The inside figure is the
+period less the budget and the setup uncertainty (35 ps on ``core_clk``, 40 ps
+on ``fab_clk``). The resets are asserted asynchronously and released through
+the block's own synchronizers, so they are bounded by
+``set_max_delay -ignore_clock_latency`` of one core period and have no hold
+check.
+
+The budgets count from the mean clock arrival at the block's registers, not
+from the clock pin (``at_mean_arrival`` in ``constraints/edec_ports.sdc``). A
+top register that talks to a copy therefore has the whole budget only when
+its clock arrives together with the copy's registers, so the chip's clock tree
+must reach each copy's clock pins earlier than its own registers by the
+copy's insertion delay. The block's port registers sit close to the mean,
+within the larger of 5% of the period and 30 ps (55.6 ps on ``core_clk`` and
+62.5 ps on ``fab_clk``, the limit of ``scripts/clock_report.tcl``).
+``make clock-report`` gives, on the baseline database with each corner's
+view SPEF:
+
+.. include:: integration_pins.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+The clock report was not run on the ECO database. Its Liberty views carry the
+insertion delay at the updated RC as clock tree paths of ``core_clk`` and
+``fab_clk``.
+
+Power and IR drop
+-----------------
+
+The SRAM macros have no characterized power, so the sign-off configuration
+adds 3 mW to each of the 20 (``[power] macro_mw`` for ``fakeram7_64x256``
+and ``fakeram_256x64`` in ``signoff/edec.limits.toml`` and
+``signoff/edec_eco.limits.toml``). The sign-off command adds it to what the
+memory models' Liberty tables give, about 2.6 mW a memory in the workload
+run, so each memory counts about 5.6 mW, more than the specification's 3 mW.
+That assumption enters the sign-off
+command's power analysis of the workload bench run (``[power] workload`` in
+``signoff/edec.toml``) and the static IR drop analysis that follows from it.
+The macros also have only a typical timing view, which every corner uses
+with a derate of 10% instead of 5% (``constraints/edec_clocks.sdc``). These
+figures are therefore estimates:
+
+* the block's power, of which the memories take 111 mW (60 mW added, 51 mW
+  from their models' tables) and the logic 17 mW;
+* the static IR drop on both rails;
+* every timing path that starts or ends at a memory, inside the block. No port
+  arc passes through a memory.
+
+The IR analysis is judged at TT (0.7 V). It feeds each rail from bumps on a
+50 um pitch, in the block's coordinates VDD at (25 + 50 i, 25 + 50 j) um and
+VSS at (50 + 50 i, 25 + 50 j) um, as the plan's Power grid section places
+them. Each bump is a 16 um pad on the nearest M9 strap of its net and feeds
+that strap at points 1.6 um apart along the 16 um. Bumps over the keep-out
+are left out. ``scripts/feed_points.py`` writes these feed points from the
+routed DEF into the ``[power] sources`` tables of ``signoff/edec.toml`` and
+``signoff/edec_eco.toml``, which hold 23 VDD bumps (253 points) and 19 VSS
+bumps (209 points). The feed points are ideal sources, so the drop below is
+the block's own, from its M9 straps under the bumps down to the cells, and
+leaves out the bumps, the package and the chip's metal above the straps.
+A copy placed so that the chip's bumps fall elsewhere on its straps needs the
+analysis again with those feed points.
+
+The specification allows 3% static drop per rail, 21.0 mV at 0.7 V, for the
+whole path from the bump to the cells (``ir_drop_pct`` in
+``signoff/edec.limits.toml``). What the block takes of it leaves the rest for
+the chip's grid, bumps and package:
+
+====== ========================= ========================= =============================
+Rail   Block, edec               Block, edec_eco           Left for the chip (from edec)
+====== ========================= ========================= =============================
+VDD    1.45%, 10.2 mV            1.46%, 10.2 mV            1.55%, 10.8 mV
+VSS    1.72%, 12.0 mV            1.72%, 12.0 mV            1.28%, 9.0 mV
+====== ========================= ========================= =============================
+
+The drops are those of the complete sign-off runs ``signoff run
+signoff/edec.toml`` and ``signoff run signoff/edec_eco.toml`` on the layout of
+commit 76870e9. The worst VDD drop is at ``u_lane2.u_hist0.u_mem`` and the
+worst VSS drop at ``u_lane3.u_hist0.u_mem``. The same runs give 128.3 mW for
+the baseline and 128.4 mW for the ECO at TT in the workload run (the
+sign-off command's ``power_mw``), so two copies of the baseline draw about
+257 mW in that workload, 120 mW of it assumed memory power.
+
+The fill places decoupling cells (DECAPx1 to DECAPx10) ahead of the plain
+fillers. ``make decap-report`` (``scripts/decap_capacitance.py``) estimates
+them at about 318.7 pF between the rails of a copy, from the fins in the
+kit's cell netlist and the input capacitance of the inverter. Their leakage
+is not in the Liberty files, so the power figures above leave it out.
+
+Keep-out
+--------
+
+Each copy has a keep-out in the die's northeast corner, a fifth of its width
+by a quarter of its height rounded out to the site and row grid. The plan's
+Floorplan section gives it as 57.132 x 48.060 um from (228.420, 143.100) to
+the corner, and the DEF's blockages agree:
+
+.. include:: integration_pins.rst
+   :start-after: .. begin keepout
+   :end-before: .. end keepout
+
+The keep-out holds no rows, cells or macros, a routing blockage covers M1 to
+M4 in it, and the grid script removes every grid via inside it and stops the
+M5 to M7 straps at its edges. ``make check-final`` checks that it contains no
+row, instance, M1 to M4 wire or grid via, and that the routing blockage is
+in place. The blockage stops at M4, so the router crosses the keep-out with
+the block's own signals on M5 to M7, and the M8 and M9 mesh runs across it
+without vias, as the tables above show. The top can therefore use the
+keep-out for its own cells and for wires on M1 to M4, and it must treat M5
+to M9 there as taken by the block.
+
+The LEF abstract shows the same. ``flow/abstract.tcl`` obstructs every layer
+over the whole outline and then cuts the obstructions on M1 to M4 and on the
+threshold layers (LVTN, LVTP, SLVTN and SLVTP) back to the die less the
+keep-out. The abstract obstructs no via layer, so V1 to V3 are open there
+too. A top that reads the abstract can therefore place the monitor in the
+keep-out and route its M1 to M4 wiring there. M5 to M9 stay obstructed over
+the whole outline, keep-out included, because the block's signals on M5 to M7
+and the mesh take them.
+
+Scan
+----
+
+Each copy has 16 scan chains. Chains 0 to 14 run on ``core_clk`` and chain 15
+on ``fab_clk``. There is no test mode port. ``scan_en`` alone switches every
+scan flop and every clock gate (on its SE pin) to shift, and functional mode
+holds it at 0.
+
+===================== ===== ================================================
+Port                  Dir   Meaning
+===================== ===== ================================================
+``scan_en``           in    shift enable for both clocks, 0 in functional mode
+``scan_in[14:0]``     in    inputs of chains 0 to 14, ``core_clk``
+``scan_in[15]``       in    input of chain 15, ``fab_clk``
+``scan_out[14:0]``    out   outputs of chains 0 to 14, ``core_clk``
+``scan_out[15]``      out   output of chain 15, ``fab_clk``
+===================== ===== ================================================
+
+In shift, ``scan_en`` is high and both clocks run at 10 ns from the tester
+(the plan's Test section). Each chain moves one bit per rising edge of its
+clock. The scan flop (SDFH) has only a QN output, so every flop inverts, and a
+chain of odd length returns its input inverted at ``scan_out``. The chains
+are first stitched by location after global placement and then stitched again
+by clock leaf once the clock trees stand (the plan's Test section), with the
+same ports and lengths. The lengths come from the restitched chain list,
+``build/edec/restitch_chains.txt``:
+
+.. include:: integration_pins.rst
+   :start-after: .. begin chains
+   :end-before: .. end chains
+
+The shift simulation (``make scan-sim``, ``tb/edec_scan_tb.sv``) runs this on
+the routed netlist. It keeps both resets released, drives both clocks at
+10 ns with ``fab_clk`` a quarter period behind ``core_clk``, offers each chain
+a random 256-bit pattern on the falling edges and checks every bit at
+``scan_out`` after as many edges as the chain has flops. ``make signoff`` runs
+it on the final netlists of both levels with the restitched chain list. The sign-off command times shift mode (``constraints/edec_shift.sdc``)
+at 10 ns with ``scan_en`` at 1 and every port at 40% of the period.
