@@ -19,6 +19,8 @@ second full pass (new grid)     sign-off     +85.7 ps      pass         0      +
 hold margin 10 ps (trial)       detail route +37.7 ps      +245.0 ps    0      +5.3 ps   0     n/a   29,902
 hold margin 15 ps               sign-off     +100.6 ps     pass         0      +9.6 ps   0     0     30,148
 ECO at the updated kit          sign-off     +92.3 ps      pass         0      +10.8 ps  0     0     30,148
+chains by leaf, decap fill      sign-off     +99.1 ps      pass         0      +8.8 ps   0     0     29,872
+ECO of the same layout          sign-off     +90.8 ps      pass         0      +10.9 ps  0     0     29,872
 =============================== ============ ============= ============ ====== ========= ===== =============
 
 Records
@@ -36,5 +38,14 @@ Records
   lowered from 20 to 15 ps after a trial at 10 ps.
 * ``signoff_both_levels.rst``: the complete sign-off runs of the baseline and
   the ECO at the updated kit, both passed, with the worst paths.
-* ``signoff.csv``: the figures of those two runs, written by the sign-off
-  command.
+* ``scan_restitch.rst``: the chains stitched again by clock leaf after the
+  clock trees, and the decoupling fill, with the figures before and after.
+* ``eco_loops.rst``: the token loops of each lane at SS and the scan links'
+  hold at FF, at the old and the new RC, and the withdrawn cells at every
+  stage.
+* ``views_check.rst``: the hand-off views read as two copies in a small top,
+  against the block's own timing.
+* ``release_1_0.rst``: the clean ``make signoff`` with the release bars on
+  both levels.
+* ``signoff.csv``: the figures of the latest recorded runs of both levels,
+  written by the sign-off command.
