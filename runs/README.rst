@@ -21,6 +21,8 @@ hold margin 15 ps               sign-off     +100.6 ps     pass         0      +
 ECO at the updated kit          sign-off     +92.3 ps      pass         0      +10.8 ps  0     0     30,148
 chains by leaf, decap fill      sign-off     +99.1 ps      pass         0      +8.8 ps   0     0     29,872
 ECO of the same layout          sign-off     +90.8 ps      pass         0      +10.9 ps  0     0     29,872
+release 1.0, edec (clean)       sign-off     +99.1 ps      pass         0      +8.8 ps   0     0     29,872
+release 1.0, edec_eco (clean)   sign-off     +90.8 ps      pass         0      +10.9 ps  0     0     29,872
 =============================== ============ ============= ============ ====== ========= ===== =============
 
 Records
