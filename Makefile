@@ -18,7 +18,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan grid scan stitch place clock-tree restitch repair global-route route final gds views \
   picture picture-routed signoff checks check-floorplan check-floorplan-test check-final clock-report equivalence clean \
-  kit-update eco check-eco check-eco-test eco-signoff hold-report decap-report pin-table eco-loops
+  kit-update eco check-eco check-eco-test check-eco-test-final eco-signoff hold-report decap-report pin-table eco-loops
 
 all: gds views checks
 
@@ -144,9 +144,13 @@ check-eco: $(ECO_DIR)/final.odb
 	python3 scripts/check_eco.py --baseline $(BUILD_DIR)/final.def --eco $(ECO_DIR)/final.def
 
 # The check compares any two DEFs, so its bad-input test runs on the placed
-# design too.
+# design too. On the final design, whose decoupling cells outnumber the
+# functional cells, it also shows that they stay out of the count.
 check-eco-test: $(BUILD_DIR)/place.odb
 	scripts/test_check_eco.sh $(BUILD_DIR)/place.def $(BUILD_DIR)/check_eco_test
+
+check-eco-test-final: $(BUILD_DIR)/final.odb
+	scripts/test_check_eco.sh $(BUILD_DIR)/final.def $(BUILD_DIR)/check_eco_test_final
 
 eco-signoff: eco
 	signoff run signoff/edec_eco.toml
@@ -254,7 +258,7 @@ SIGNOFF_FLAGS ?=
 signoff: gds views eco
 	signoff run signoff/edec.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/edec_eco.toml $(SIGNOFF_FLAGS)
-	$(MAKE) checks check-final clock-report reset-sim check-eco check-eco-test decap-report eco-loops
+	$(MAKE) checks check-final clock-report reset-sim check-eco check-eco-test check-eco-test-final decap-report eco-loops
 	$(MAKE) views-check
 	$(MAKE) views-check VIEWS_BUILD=$(ECO_DIR)
 	$(MAKE) pin-table

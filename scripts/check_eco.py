@@ -12,7 +12,8 @@ BANNED = [
     "FAx1_ASAP7_75t_*", "MAJIxp5_ASAP7_75t_*", "MAJx2_ASAP7_75t_*", "MAJx3_ASAP7_75t_*",
 ]
 MACRO_PATTERN = "fakeram*"
-FILL_PATTERN = "FILLER*"
+# Decoupling cells are fill: the ECO removes and places them again with the rest.
+FILL_PATTERNS = ["FILLER*", "DECAP*"]
 TAP_PATTERN = "TAPCELL*"
 CHANGE_LIMIT_PCT = 8.0
 
@@ -99,10 +100,14 @@ def main():
     if taps(baseline) != taps(eco):
         failures.append("tap cells differ")
 
-    # changed standard cells, fill and taps aside
+    # changed standard cells, fill, decoupling cells and taps aside
     def cells(design):
         return {name: cell for name, cell in design["components"].items()
-                if not matches(cell[0], [MACRO_PATTERN, FILL_PATTERN, TAP_PATTERN])}
+                if not matches(cell[0], [MACRO_PATTERN, TAP_PATTERN] + FILL_PATTERNS)}
+
+    def fill(design):
+        return sum(1 for cell in design["components"].values() if matches(cell[0], FILL_PATTERNS))
+    print(f"fill and decoupling cells left out: {fill(baseline)} in the baseline, {fill(eco)} in the ECO")
     old_cells, new_cells = cells(baseline), cells(eco)
     added = set(new_cells) - set(old_cells)
     removed = set(old_cells) - set(new_cells)

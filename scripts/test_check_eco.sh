@@ -28,16 +28,37 @@ macro, count = re.subn(r"(- u_lane2\.u_sym\.u_mem fakeram_256x64 (?:\+ SOURCE \w
 assert count == 1, "no symbol memory found"
 open(f"{work}/moved_sram.def", "w").write(macro)
 
-# one standard cell in eleven moved by a site, over the 8 % allowance
+def functional(master):
+    return not master.startswith(("TAPCELL", "FILLER", "DECAP", "fakeram"))
+
+# one functional cell in eleven moved by a site, over the 8 % allowance
 index = 0
 def shift(match):
     global index
+    if not functional(match.group(3)):
+        return match.group(0)
     index += 1
-    if index % 11 or match.group(3).startswith(("TAPCELL", "FILLER")):
+    if index % 11:
         return match.group(0)
     return f"{match.group(1)}{int(match.group(4)) + 54} {match.group(5)}{match.group(6)}"
 moved = placed.sub(shift, text)
 open(f"{work}/moved_cells.def", "w").write(moved)
+
+# just over 8 % of the functional cells moved by a site. Counted against
+# every component, decoupling cells included, this would pass.
+total = sum(1 for match in placed.finditer(text) if functional(match.group(3)))
+limit = int(total * 0.082) + 1
+index = 0
+def shift_few(match):
+    global index
+    if not functional(match.group(3)) or index >= limit:
+        return match.group(0)
+    index += 1
+    return f"{match.group(1)}{int(match.group(4)) + 54} {match.group(5)}{match.group(6)}"
+over = placed.sub(shift_few, text)
+assert index == limit, "too few placed cells"
+open(f"{work}/over_limit.def", "w").write(over)
+print(f"over_limit.def moves {limit} of {total} functional cells")
 
 # a pin moved along its edge
 pin, count = re.subn(r"(- tok0_valid .*?\+ (?:PLACED|FIXED) \( )(-?\d+)", lambda m: f"{m.group(1)}{int(m.group(2)) + 144}",
@@ -55,7 +76,7 @@ if [ $? -ne 0 ]; then
   status=1
 fi
 
-for case in "banned_cell:banned cell" "moved_sram:SRAM " "moved_cells:changed cells are" "moved_pin:pins differ"; do
+for case in "banned_cell:banned cell" "moved_sram:SRAM " "moved_cells:changed cells are" "over_limit:changed cells are" "moved_pin:pins differ"; do
   name=${case%%:*}
   message=${case#*:}
   python3 scripts/check_eco.py --baseline "$baseline" --eco "$work/$name.def" > "$work/$name.log" 2>&1
