@@ -103,9 +103,10 @@ $(VIEW_DIR)/edec.lef: $(BUILD_DIR)/final.odb flow/abstract.tcl $(FLOW_SCRIPTS)
 	mkdir -p $(VIEW_DIR)
 	$(LAYOUT) flow/abstract.tcl 2>&1 | tee $(BUILD_DIR)/abstract.log
 
-# The README's picture: placed cells coloured by unit, the SRAMs, keep-out and
-# pins, drawn from the final DEF. The routed view is picture-routed's.
-$(PICTURE): $(BUILD_DIR)/final.odb scripts/layout_picture.py flow/settings.tcl
+# The README's picture: placed cells coloured by unit, their regions, the
+# SRAMs, keep-out and pins, drawn from the final DEF. The routed view is
+# picture-routed's.
+$(PICTURE): $(BUILD_DIR)/final.odb scripts/layout_picture.py scripts/region_shares.py flow/settings.tcl
 	klayout -zz -rd def_file=$(BUILD_DIR)/final.def -rd picture=$@ \
 	  -r scripts/layout_picture.py 2>&1 | tee $(BUILD_DIR)/picture.log
 	test -s $@

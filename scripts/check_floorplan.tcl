@@ -29,6 +29,13 @@ set pin_sides {
   bottom {tok*}
 }
 set macro_orients {u_desc0 MY u_desc1 MY u_sym R0 u_hist0 R0 u_hist1 R0}
+# Least share of a unit's cells inside its own placement region. The table
+# builder and packet unit held 98.6% or more at every stage, and 95% leaves
+# room for the cells that legalization shifts across the band edge.
+set region_targets {
+  u_lane? 0.90 u_lane?.context_map 0.90 u_output.u_stream? 0.90 u_table 0.95 u_packet 0.95
+}
+set region_units 14
 
 set failures 0
 proc result {name passed figure} {
@@ -325,6 +332,39 @@ foreach inst $macros {
 }
 result macros [expr {[llength $macros] == 20 && [llength $macro_faults] == 0}] \
   "[llength $macros] placed, [llength $macro_faults] faults [lrange $macro_faults 0 9]"
+
+# placement regions
+if {$stage eq "placed"} {
+  set shares {}
+  set misses {}
+  if {[catch {exec python3 scripts/region_shares.py --def $::env(CHECK_DEF) 2>@1} text]} {
+    set reason "region_shares.py failed"
+    regexp -line {^ERROR: (.*)$} $text -> reason
+    lappend misses "no measurement: $reason"
+  }
+  foreach line [split $text \n] {
+    if {![regexp {^(u_\S+)\s+(lane\d|north)\s+(\d+)\s+(\d+)\s+[\d.]+ %$} $line -> unit region total inside]} continue
+    puts "     $line"
+    set share [expr {double($inside) / $total}]
+    dict set shares $unit $share
+    foreach {pattern least} $region_targets {
+      if {[string match $pattern $unit] && $share < $least} {
+        lappend misses [format "%s %.1f %% in %s (at least %.0f %%)" $unit [expr {100 * $share}] $region [expr {100 * $least}]]
+      }
+    }
+  }
+  if {[dict size $shares] != $region_units} {
+    lappend misses "[dict size $shares] of $region_units units measured"
+  }
+  set lowest {}
+  foreach {pattern least} $region_targets {
+    set found [lmap {unit share} $shares { if {![string match $pattern $unit]} continue; set share }]
+    if {[llength $found] > 0} {
+      lappend lowest [format "%s %.1f %%" $pattern [expr {100 * [tcl::mathfunc::min {*}$found]}]]
+    }
+  }
+  result region_shares [expr {[llength $misses] == 0}] "lowest [join $lowest {, }]; [llength $misses] misses [lrange $misses 0 9]"
+}
 
 # the flow's routing layers and cell choice
 set layer_faults {}

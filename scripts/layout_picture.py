@@ -7,6 +7,9 @@ import sys
 
 import pya
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import region_shares  # noqa: E402
+
 # unit prefix, legend name, colour
 UNITS = [
     ("u_packet", "packet unit", 0xE69F00),
@@ -22,6 +25,7 @@ LEFT_OUT = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 MIN_MACROS = 20
 
 MACRO_FILL = 0xE4E4E4
+REGION_EDGE = 0x101010
 MACRO_EDGE = 0x303030
 KEEPOUT_EDGE = 0xB00020
 KEEPOUT_HATCH = 0xE8A0A8
@@ -37,6 +41,7 @@ PIN_TEXT_SIZE = 6.5
 LEGEND_TEXT_SIZE = 5.5
 PIN_TICK = 3.0
 PIN_TICK_WIDTH = 0.4
+REGION_EDGE_WIDTH = 0.5
 MARGIN = 13.0
 
 
@@ -280,6 +285,7 @@ def main():
     # Drawn in this order, later layers over earlier ones.
     unit_shapes = [layer(colour) for _, _, colour in UNITS]
     other_shapes = layer(OTHER[1])
+    region_edge = layer(REGION_EDGE)
     keepout_hatch = layer(KEEPOUT_HATCH)
     macro_fill = layer(MACRO_FILL)
     die_edge = layer(DIE_EDGE)
@@ -337,6 +343,16 @@ def main():
         size = min(MACRO_TEXT_SIZE, (along - 3.0) / (longest * 0.6 / 0.7),
                    (across - 3.0) / (1.5 * (len(lines) - 1) + 1))
         label_shapes.insert(text_lines(lines, size, (box.center().x, box.center().y), rotate))
+
+    # placement regions, derived from the memories as the flow derives them
+    regions, _, _ = region_shares.regions_of(def_file, settings)
+    for boxes in regions.values():
+        outline = pya.Region()
+        for box in boxes:
+            outline.insert(pya.Box(*[um(value) for value in box]))
+        outline.merge()
+        region_edge.insert(outline - outline.sized(-um(REGION_EDGE_WIDTH)))
+    print(f"regions: {', '.join(regions)}")
 
     # keep-out: the placement blockage, with the routing layers it also blocks
     placement = [rect for kind, rect in design["blockages"] if kind == "PLACEMENT"]
@@ -427,6 +443,7 @@ def main():
         others + [("SRAM macro", ("macro", None))],
         lanes,
         [(OTHER[0], ("fill", None)), None, ("keep-out", ("keepout", None)), ("pin", ("pin", None))],
+        [("placement region", ("region", None))],
     ]
     row_height = um(LEGEND_TEXT_SIZE * 1.9)
     swatch = um(LEGEND_TEXT_SIZE * 1.2)
@@ -446,6 +463,8 @@ def main():
             elif kind == "macro":
                 macro_fill.insert(box)
                 macro_edge.insert(frame(box, 0.6))
+            elif kind == "region":
+                region_edge.insert(frame(box, REGION_EDGE_WIDTH))
             elif kind == "keepout":
                 keepout_hatch.insert(hatch(box, 2.5, 0.6))
                 keepout_edge.insert(frame(box, 0.6))

@@ -8,6 +8,7 @@ mkdir -p "$work"
 good=$build/place.def
 
 python3 - "$good" "$work" <<'PY'
+import itertools
 import re
 import sys
 
@@ -26,6 +27,16 @@ y = int(die.group(4)) * 9 // 10
 moved, count = re.subn(r"(- \S+ BUFx\w+ (?:\+ SOURCE \w+ )?\+ PLACED \( )-?\d+ -?\d+( \))", rf"\g<1>{x} {y}\2", text, count=1)
 assert count == 1, "no placed buffer found"
 open(f"{work}/cell_in_keepout.def", "w").write(moved)
+
+# every fifth cell of lane 1 moved into lane 2's channel
+x = int(die.group(3)) * 65 // 100
+y = int(die.group(4)) // 2
+order = itertools.count(1)
+strayed, count = re.subn(r"(- u_lane1\.\S+ \w+ (?:\+ SOURCE \w+ )?\+ PLACED \( )-?\d+ -?\d+( \))",
+                         lambda match: f"{match.group(1)}{x} {y}{match.group(2)}" if next(order) % 5 == 0 else match.group(0),
+                         text)
+assert count > 1000, "too few placed cells of lane 1"
+open(f"{work}/cells_out_of_region.def", "w").write(strayed)
 PY
 [ $? -eq 0 ] || { echo "TEST FAILED: could not make the damaged copies"; exit 1; }
 
@@ -40,7 +51,7 @@ if [ $? -ne 0 ]; then
   status=1
 fi
 
-for case in turned_macro:macros cell_in_keepout:keepout_contents; do
+for case in turned_macro:macros cell_in_keepout:keepout_contents cells_out_of_region:region_shares; do
   name=${case%%:*}
   item=${case##*:}
   run_check "$work/$name.def" "$work/$name.log"
