@@ -131,6 +131,20 @@ proc report_cells_by_unit {} {
   }
 }
 
+# Before the clock trees, the memories' clock pins carry the advance that
+# the tree stage gives them, so that placement and setup repair time the
+# memory paths as they will be, and hold at the memories is not padded for
+# ideal clocks.
+proc plan_memory_clocks {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [get_pins [$inst getName]/clk]
+    }
+  }
+  set_clock_latency -$::memory_clock_advance $pins
+}
+
 # The keep-out is the floorplan's only placement blockage.
 proc keepout_box {} {
   set blockages [[ord::get_db_block] getBlockages]

@@ -6,6 +6,7 @@ read_kit
 read_db [file join $build_dir stitch.odb]
 set_layer_settings
 read_constraints constraints/edec_flow.sdc
+plan_memory_clocks
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

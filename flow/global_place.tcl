@@ -6,6 +6,7 @@ read_kit
 read_db [file join $build_dir scan.odb]
 set_layer_settings
 read_constraints constraints/edec_flow.sdc
+plan_memory_clocks
 
 # Every endpoint must be timed before placement starts.
 set log [file join $build_dir check_setup.log]

@@ -106,6 +106,10 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set memory_clock_buffer BUFx8_ASAP7_75t_L
+set memory_clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The memories are clocked this much ahead of their leaf's registers at the
+# slow corner (about 44 ps at fast), which covers the write inputs' hold.
+set memory_clock_advance 70
 set clock_max_skew 30
 # The tree aims at this slew at the slow corner, which leaves about 40 ps at
 # typical, where the limit of 60 ps applies.
