@@ -211,6 +211,19 @@ domain synchronized into the other. Each is bounded by
 ``set_max_delay -ignore_clock_latency`` of one core period with
 ``set_false_path -hold``, as are both reset inputs. No clock groups are used.
 
+The clock trees are built for the registers alone, with ``BUFx4`` to
+``BUFx12f`` and a ``BUFx16f`` root, 30 ps of skew and 60 ps of slew at SS.
+The memories are then clocked ahead of their lane's registers, because each
+memory input needs 50 ps of hold at every corner, and a register's
+clock-to-output and a short wire give only 25 to 40 ps at FF. Each memory has
+its own buffer, hung on the net of its lane's gated tree whose arrival comes
+nearest to the leaf registers' less 70 ps at SS (about 44 ps at FF). The
+buffer stands beside that net's driver, so the lane's tree keeps its load.
+The advance costs the writes into the memories what it gives the reads out of
+them, and the writes had over 90 ps to spare at SS (the least, +97.7 ps, on
+a symbol memory's address). Before the trees, placement and its repair see
+the same advance as an ideal latency on the memories' clock pins.
+
 Registers use synchronous resets, because no ASAP7 scan flop has an
 asynchronous one. Only the reset synchronizers use DFFASRHQNx1, and they and
 the crossing synchronizers stay off the scan chains.
@@ -264,6 +277,18 @@ south band, so the tall stacks end at 1.08 + 8 + 126 + 2 x 0.96 = 137.0 um,
 6.1 um below the keep-out (the script stops below 2.5 um). The north band,
 from 137 um up and west of the keep-out, holds the packet unit, the table
 builder and the lane FIFOs, under the bitstream pins.
+
+Global placement fences each unit in a region derived from the placed
+memories. A lane owns its channel from the core's south edge up to the north
+band and the part of its column above its descriptor stack, 2 um clear of the
+memories. Its cells, context map and copy unit included, and the output
+unit's stream for that lane are placed there, next to the lane's token pins.
+The north band, from 2 um above the tallest stack, takes the table builder
+and the packet unit. The rest of the output unit is not fenced, because
+almost all of its nets run to the four streams, and it settles in the south
+band. The floorplan check holds at least 90% of each lane's cells, context
+map and stream in its own region and 95% of the table builder and packet unit
+in the band.
 
 ========================================= ======================== ===================================
 Pins                                      Edge                     Order
