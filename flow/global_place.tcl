@@ -96,11 +96,13 @@ proc report_regions {} {
   }
 }
 
-# A quick placement without timing sets the pins, then the timed one follows.
+# A quick placement without timing, then the timed one
 global_placement -skip_io -density $place_density
 puts "Cells outside their regions"
 report_regions
-place_pins -hor_layers $pin_horizontal_layer -ver_layers $pin_vertical_layer
+
+# The pins stay where release 1.0 handed them to the chip.
+source flow/pin_positions.tcl
 
 # The placer and the legalizer treat every region as a fence both ways, of
 # any region type: a group's cells stay inside, and cells of no group are kept
