@@ -90,10 +90,10 @@ set upper_layer_adjustment {M5-M7 0.10}
 # placement and repair
 set place_density 0.60
 # Lane regions keep this gap to their memories, where their rows begin, and
-# the north band starts this far above the tallest stack. A 4 um gap eased
-# the tightest routing area at the pin edges from 119 to 117% but took 17 ps
-# of setup at global routing.
-set region_margin 2.0
+# the north band starts 2 um above the tallest stack. The wider gap leaves
+# the memories' pin edges to their wires: at 2 um, global route overflowed
+# there by a track on M6 in one run of two.
+set region_margin 4.0
 set north_band_gap 2.0
 set setup_margin 25
 # Most scan links (QN straight into the next SI) start 5 to 20 ps over hold at
