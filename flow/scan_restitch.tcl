@@ -48,21 +48,39 @@ for {set chain 0} {$chain <= $fab_chain} {incr chain} {
   }
   dict set heads $chain $net
 
-  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  while {1} {
-    set source [driver $net]
-    if {$source eq "" || ![is_buffer [$source getInst]]} {
-      stop_flow "scan_out\[$chain\] is not driven through buffers from a scan flop"
-    }
-    set input [[$source getInst] findITerm A]
-    set previous [driver [$input getNet]]
-    if {$previous ne "" && [string match SDFH* [[[$previous getInst] getMaster] getName]]} {
-      break
-    }
-    set net [$input getNet]
+  # The chain's tail is the scan_out port's own buffer. Repair may have
+  # rebuilt the path behind it from cells that functional logic shares, so
+  # the restitch connects only that buffer's input.
+  set source [driver [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+  if {$source eq "" || ![regexp {^(BUF|HB)} [[[$source getInst] getMaster] getName]]} {
+    stop_flow "scan_out\[$chain\] is not driven by a buffer"
   }
-  dict set tails $chain $input
+  dict set tails $chain [[$source getInst] findITerm A]
 }
+
+# Every input pin but the scan inputs and the scan_out buffers' inputs, with
+# what drives it, to prove afterwards that the restitch changed no functional
+# connection
+proc pin_drivers {} {
+  set skip {}
+  for {set chain 0} {$chain <= $::fab_chain} {incr chain} {
+    set source [driver [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]]
+    lappend skip [[$source getInst] findITerm A]
+  }
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI" || $iterm in $skip} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set source [driver $net]
+      set from [expr {$source eq "" ? [$net getName] : "[[$source getInst] getName]/[[$source getMTerm] getName]"}]
+      dict set drivers "[$inst getName]/[[$iterm getMTerm] getName]" $from
+    }
+  }
+  return $drivers
+}
+set drivers_before [pin_drivers]
 
 # flops by clock domain and leaf
 set domains {core_clk {} fab_clk {}}
@@ -193,6 +211,10 @@ dict for {chain flops} $orders {
     set previous [output_net $inst]
   }
   set tail [dict get $tails $chain]
+  set old [$tail getNet]
+  if {$old ne $previous} {
+    dict set dropped_nets [$old getName] $old
+  }
   $tail disconnect
   $tail connect $previous
 }
@@ -221,6 +243,17 @@ while {[llength $work] > 0} {
   lappend work $input
 }
 puts "Removed $removed buffers and inverters left without loads"
+
+set changed {}
+dict for {pin from} [pin_drivers] {
+  if {[dict exists $drivers_before $pin] && [dict get $drivers_before $pin] ne $from} {
+    lappend changed "$pin ([dict get $drivers_before $pin] became $from)"
+  }
+}
+if {[llength $changed] > 0} {
+  stop_flow "the restitch changed [llength $changed] functional connections: [lrange $changed 0 4]"
+}
+puts "Functional connections unchanged at [dict size $drivers_before] input pins"
 
 # Each chain is traced again from its head net: every net must feed exactly
 # one SI, and the last QN must feed the scan_out buffer.
