@@ -109,6 +109,42 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_remap -skip_cell_move
   -skip_gate_cloning -skip_last_gasp -skip_placing_again
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
 repair_design
+
+# A cell whose inputs are all tied has a constant output, so our timer gives
+# it no slew and the repair leaves it, but sign-off times its output slew all
+# the same. At the updated RC one such NOR4xp25 in the packet unit drove its
+# 7 fF to 335 ps at SS against a limit of 320 ps. Each constant cell takes
+# the next larger cell of its function and threshold. The strongest ones
+# loaded their own drivers past the limit.
+set constant_cells 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} "[$inst getName]/Y"]]
+  if {$pin eq "" || [get_property $pin slew_max_rise] > 1.0} continue
+  set name [[$inst getMaster] getName]
+  regexp {_[A-Z]+$} $name suffix
+  set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  set next ""
+  set next_area Inf
+  foreach cell [sta::find_equiv_cells [lindex [get_lib_cells */$name] 0]] {
+    set candidate [get_name $cell]
+    set master [$db findMaster $candidate]
+    if {![string match *$suffix $candidate] || [get_property $cell dont_use] || $master eq "NULL"} continue
+    set candidate_area [expr {[$master getWidth] * [$master getHeight]}]
+    if {$candidate_area > $area && $candidate_area < $next_area} {
+      set next $candidate
+      set next_area $candidate_area
+    }
+  }
+  if {$next ne ""} {
+    $inst swapMaster [$db findMaster $next]
+    puts "[$inst getName]: $name -> $next (constant output)"
+    incr constant_cells
+  }
+}
+puts "constant cells sized up: $constant_cells"
+
 if {[llength [banned_instances]] > 0} {
   stop_flow "the repair used withdrawn cells"
 }
