@@ -80,7 +80,7 @@ R2-6. They are entered in the same way.
      - The banned cells are don't-use from the first synthesis through every
        repair, and the baseline keeps 25 ps of extra setup margin.
      - floorplan check (zero banned masters at every stage); ``make eco``
-       and ``make check-eco`` (0 of 64,953 instances changed) and the
+       and ``make check-eco`` (35 of 60,611 instances changed) and the
        ``edec_eco`` sign-off run
    * - DR-8
      - OpenSTA has no ``-datapath_only``, the resets had no bound, and a shift

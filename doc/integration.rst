@@ -16,10 +16,12 @@ Views
 The build writes one set of views for the baseline and one for the ECO that
 re-closed the block after the late kit update. Use the ECO's set. Its Liberty
 and SPEF files were timed and extracted with the updated kit's Liberty files
-and extraction rules. On the layout of commit 76870e9 the ECO stage
-(``make eco``, ``build/edec_eco/eco.log``) added, removed, resized and moved
-no cell and rerouted no net, so its layout, and with it the GDS, abstract,
-netlists and SDC, are the baseline's.
+and extraction rules. On the layout of release 1.1 the ECO stage
+(``make eco``, ``build/edec_eco/eco.log``) resized 35 cells of the packet
+unit whose outputs are tied constants and rerouted 68 nets, and added,
+removed and moved no cell. Its GDS, netlists and SPEF therefore differ from
+the baseline's inside the packet unit, while its pins, abstract and SDC are
+the baseline's.
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +220,14 @@ view SPEF:
    :start-after: .. begin clocks
    :end-before: .. end clocks
 
+Inside a copy the memories are clocked ahead of their lanes' registers by
+about 70 ps at SS (the plan's Clocks and resets section). The memories'
+buffers load each lane's gated clock, so at SS the lanes' registers arrive
+on average 18 to 40 ps after those of the table builder, packet unit and
+output unit, and the core clock's registers spread over about 60 ps (the
+table below). No port arc passes through a memory, and the port registers
+stay within the limit above, so the chip sees neither.
+
 The clock report was not run on the ECO database. Its Liberty views carry the
 insertion delay at the updated RC as clock tree paths of ``core_clk`` and
 ``fab_clk``.
@@ -239,7 +249,7 @@ with a derate of 10% instead of 5% (``constraints/edec_clocks.sdc``). These
 figures are therefore estimates:
 
 * the block's power, of which the memories take 111 mW (60 mW added, 51 mW
-  from their models' tables) and the logic 17 mW;
+  from their models' tables) and the logic 16 mW;
 * the static IR drop on both rails;
 * every timing path that starts or ends at a memory, inside the block. No port
   arc passes through a memory.
@@ -266,21 +276,22 @@ the chip's grid, bumps and package:
 ====== ========================= ========================= =============================
 Rail   Block, edec               Block, edec_eco           Left for the chip (from edec)
 ====== ========================= ========================= =============================
-VDD    1.45%, 10.2 mV            1.46%, 10.2 mV            1.55%, 10.8 mV
-VSS    1.72%, 12.0 mV            1.72%, 12.0 mV            1.28%, 9.0 mV
+VDD    1.70%, 11.9 mV            1.71%, 12.0 mV            1.30%, 9.1 mV
+VSS    1.84%, 12.8 mV            1.85%, 12.9 mV            1.16%, 8.2 mV
 ====== ========================= ========================= =============================
 
-The drops are those of the complete sign-off runs ``signoff run
-signoff/edec.toml`` and ``signoff run signoff/edec_eco.toml`` on the layout of
-commit 76870e9. The worst VDD drop is at ``u_lane2.u_hist0.u_mem`` and the
-worst VSS drop at ``u_lane3.u_hist0.u_mem``. The same runs give 128.3 mW for
-the baseline and 128.4 mW for the ECO at TT in the workload run (the
+The drops are those of the recorded sign-off runs ``signoff run
+signoff/edec.toml`` and ``signoff run signoff/edec_eco.toml`` on the release
+1.1 layout. Both rails' worst drop is at lane 0's memory clock buffers
+(``clkbuf_u_lane0_u_sym`` on VDD, ``clkbuf_u_lane0_u_hist0`` on VSS), which
+stand together beside that lane's clock gate. The same runs give 126.8 mW for
+the baseline and 127.0 mW for the ECO at TT in the workload run (the
 sign-off command's ``power_mw``), so two copies of the baseline draw about
-257 mW in that workload, 120 mW of it assumed memory power.
+254 mW in that workload, 120 mW of it assumed memory power.
 
 The fill places decoupling cells (DECAPx1 to DECAPx10) ahead of the plain
 fillers. ``make decap-report`` (``scripts/decap_capacitance.py``) estimates
-them at about 318.7 pF between the rails of a copy, from the fins in the
+them at about 334.0 pF between the rails of a copy, from the fins in the
 kit's cell netlist and the input capacitance of the inverter. Their leakage
 is not in the Liberty files, so the power figures above leave it out.
 

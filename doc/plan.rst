@@ -218,7 +218,12 @@ memory input needs 50 ps of hold at every corner, and a register's
 clock-to-output and a short wire give only 25 to 40 ps at FF. Each memory has
 its own buffer, hung on the net of its lane's gated tree whose arrival comes
 nearest to the leaf registers' less 70 ps at SS (about 44 ps at FF). The
-buffer stands beside that net's driver, so the lane's tree keeps its load.
+buffer stands beside that net's driver, so the long wire to the memory does
+not load the lane's tree. The buffers' inputs still load each lane's gated
+clock, which delays that lane's registers after the tree is built. On the
+release 1.1 layout they arrive on average 18 to 40 ps after those of the
+table builder, packet unit and output unit at SS, which the repair's hold
+margin covers.
 The advance costs the writes into the memories what it gives the reads out of
 them, and the writes had over 90 ps to spare at SS (the least, +97.7 ps, on
 a symbol memory's address). Before the trees, placement and its repair see
@@ -280,8 +285,8 @@ builder and the lane FIFOs, under the bitstream pins.
 
 Global placement fences each unit in a region derived from the placed
 memories. A lane owns its channel from the core's south edge up to the north
-band and the part of its column above its descriptor stack, 2 um clear of the
-memories. Its cells, context map and copy unit included, and the output
+band and the part of its column above its descriptor stack, 4 um clear of the
+memories so that their pin edges keep room for wires. Its cells, context map and copy unit included, and the output
 unit's stream for that lane are placed there, next to the lane's token pins.
 The north band, from 2 um above the tallest stack, takes the table builder
 and the packet unit. The rest of the output unit is not fenced, because
@@ -299,6 +304,11 @@ Pins                                      Edge                     Order
 ``core_*``, ``scan_en``, ``scan_in``      west                     any
 ``scan_out``                              east, below keep-out     any
 ========================================= ======================== ===================================
+
+Release 1.0 placed the pins by these rules. Since then they stand where that
+release put them, as handed to the chip: ``flow/pin_positions.tcl``, written
+by ``scripts/freeze_pins.py`` from that release's final DEF, places every
+signal pin, and the floorplan check still holds the edges and the order.
 
 Power grid
 ----------
@@ -329,16 +339,18 @@ corner's 0.7 V where the drop is judged. The macros have no characterized
 power, so the sign-off configuration adds 3 mW to each memory, as the
 specification says. The memory models' own Liberty tables give each about
 2.6 mW more in the workload run, and the sign-off command counts both, so the
-20 memories draw 111 mW (60 mW of it assumed) and the logic 17 mW of the
-128 mW. That is more than 3 mW a memory, so power and drop err on the safe
+20 memories draw 111 mW (60 mW of it assumed) and the logic 16 mW of the
+127 mW on the release 1.1 layout. That is more than 3 mW a memory, so power and drop err on the safe
 side.
 Bumps stand on a 50 um pitch for each rail, VDD at (25 + 50 i, 25 + 50 j) and
 VSS at (50 + 50 i, 25 + 50 j), and each is a 16 um pad on the nearest M9 strap
 of its net, fed along those 16 um (``scripts/feed_points.py`` writes the
 sign-off configuration's table from the routed DEF). The first grid, with M5
 straps at 10.8 um as the only level between the rails and the mesh, dropped
-6.4% and 11.3%. The grid above drops 1.4% (VDD) and 1.7% (VSS) in the same
-analysis run on its own, with the memories' pins the worst points.
+6.4% and 11.3%. The grid above dropped 1.4% (VDD) and 1.7% (VSS) in the same
+analysis on the release 1.0 layout, with the memories' pins the worst points.
+On the release 1.1 layout it drops 1.7% and 1.8%, worst at lane 0's memory
+clock buffers, which stand together beside the lane's clock gate.
 
 Kit update and ECO
 ------------------
@@ -362,9 +374,11 @@ The ECO is a stage on the signed-off routed database (``flow/eco.tcl``, run by
 times both corners. A withdrawn SLVT buffer or inverter would be swapped for
 its LVT twin, and the stage stops on an adder or majority cell, which needs
 new logic. Setup and hold are then repaired by sizing and buffering alone,
-with 5 ps margins. Unchanged cells are locked while the new and resized ones
-are legalized, and every net whose pins changed loses its wires and is routed
-again from incremental global routes. The stage writes the database, GDS,
+with 5 ps margins. A cell whose inputs are all tied has a constant output,
+which our timer gives no slew while sign-off still times it, so each such cell
+is sized up once to the next cell of its function. Unchanged cells are
+locked while the new and resized ones are legalized, and every net whose pins
+changed loses its wires and is routed again from incremental global routes. The stage writes the database, GDS,
 netlists and the same views as the baseline into ``build/edec_eco/``.
 
 ``make check-eco`` compares the ECO's DEF with the baseline's. It allows no
@@ -372,15 +386,17 @@ withdrawn instance and no change to the SRAMs, pins, die, keep-out or taps,
 and counts the standard cells that were added, removed, resized or moved
 against 8% of the baseline's. The sign-off configuration ``edec_eco`` judges
 the ECO with the same limits at the updated extraction rules, and its frozen
-table holds the ports, every cell and connection and the clock tree to the
-baseline's netlist.
+table holds the ports and the clock tree to the baseline's netlist and lets
+the logic differ only by sizes.
 
-On the signed-off layout (commit 76870e9) the update cost the worst setup
-path at SS 8.3 ps (+99.1 to +90.8 ps in the sign-off runs), and hold at FF
-went from +8.8 to +10.9 ps. No cell was withdrawn and nothing missed, so the
-ECO changed no instance, and both levels passed sign-off. The memory legs of
-every lane's token loop lose 7 to 12 ps to the update
-(``runs/eco_loops.rst``).
+On the release 1.0 layout the update cost the worst setup path at SS 8.3 ps
+(+99.1 to +90.8 ps in the sign-off runs), and hold at FF went from +8.8 to
++10.9 ps, with no instance changed. On the release 1.1 layout it cost
+6.1 ps (+109.5 to +103.4 ps), and hold at FF went from +8.5 to +9.7 ps. There, sign-off found two pins at 335 ps of slew at SS (limit
+320 ps) behind a NOR4xp25 whose inputs are all tied, which the baseline had
+met by 0.4 ps. The ECO sizes up the 35 constant cells (0.06% of the
+instances), and no cell was withdrawn. The memory legs of every lane's token
+loop lose 6 to 10 ps to the update (``make eco-loops``).
 
 Test
 ----

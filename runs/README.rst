@@ -7,7 +7,8 @@ ideal clocks before the clock tree. For the sign-off rows, slack is the sign-off
 command's worst over both modes and all corners (fab_clk passed with margin),
 hold is its worst at FF, and the DRC count is the markers of rules that stock
 blocks do not break. Area is standard cells (without fill) plus the 20,876 um2
-of macros.
+of macros. The sign-off run marked as failed met timing but failed the
+equivalence and gate simulation checks (``restitch_tail.rst``).
 
 =============================== ============ ============= ============ ====== ========= ===== =============
 Run                             Stage        core_clk WNS  fab_clk WNS  TNS    Hold      Overf DRC   Area (um2)
@@ -23,6 +24,16 @@ chains by leaf, decap fill      sign-off     +99.1 ps      pass         0      +
 ECO of the same layout          sign-off     +90.8 ps      pass         0      +10.9 ps  0     0     29,872
 release 1.0, edec (clean)       sign-off     +99.1 ps      pass         0      +8.8 ps   0     0     29,872
 release 1.0, edec_eco (clean)   sign-off     +90.8 ps      pass         0      +10.9 ps  0     0     29,872
+regions, routability on         global route +34.6 ps      n/a          0      n/a       0     n/a   n/a
+regions, routability off        detail route +93.6 ps      n/a          0      n/a       0     n/a   n/a
+regions, 4 um gap (trial)       detail route +73.1 ps      n/a          0      n/a       0     n/a   n/a
+memory advance (trial)          global route +124.4 ps     +228.0 ps    0      n/a       1     n/a   29,575
+advance and regions             global route +82.5 ps      +233.8 ps    0      n/a       0     n/a   29,671
+latency planned, pins moved     sign-off     +118.4 ps     pass         0      +12.1 ps  0     0     29,656
+pins fixed, 2 um gap            global route n/a           n/a          n/a    n/a       1     n/a   n/a
+4 um gap, sign-off failed       sign-off     +118.7 ps     pass         0      +13.1 ps  0     0     29,465
+restitch tail fixed             sign-off     +109.5 ps     pass         0      +8.5 ps   0     0     29,575
+ECO of that layout              sign-off     +103.4 ps     pass         0      +9.7 ps   0     0     29,576
 =============================== ============ ============= ============ ====== ========= ===== =============
 
 Records
@@ -49,5 +60,13 @@ Records
   against the block's own timing.
 * ``release_1_0.rst``: the clean ``make signoff`` with the release bars on
   both levels.
+* ``placement_regions.rst``: the placement regions, what the placer honours
+  and the runs that set the gap to the memories.
+* ``memory_clock_advance.rst``: the memories clocked ahead of their lanes'
+  registers, with the hold before repair by pin class and each attempt.
+* ``restitch_tail.rst``: the sign-off failure of the layout of 5e346ce, whose
+  restitch had rewired a functional inverter, and the fix.
+* ``release_1_1.rst``: the job that led to release 1.1, with its targets
+  before and after.
 * ``signoff.csv``: the figures of the latest recorded runs of both levels,
   written by the sign-off command.

@@ -68,8 +68,16 @@ run lost 41 ps of setup to the swelling. The third tested the one congestion
 cause found: about 230 hold cells and 231 lane cells crowd lane 0's channel
 beside ``u_desc1``, where the release had 101 lane cells. A 4 um gap eased
 the tightest area by two points but cost 17 ps at global route and 20 ps
-after routing, so the gap stayed at 2 um. Each comparison rests on one run,
+after routing, so the gap stayed at 2 um here. Each comparison rests on one run,
 and setup moved by 15 to 20 ps between runs through the repair.
+
+Later, with the memory clock advance in place and the pins fixed where
+release 1.0 put them, a 2 um gap left one track of overflow on M6 at lane 2's
+descriptor pin edge after repair. The memory clock advance had given back far
+more setup than the wider gap costs, so the gap went to 4 um: global route
+then ended with no overflow and its tightest area at 114% (1.3% of the die
+above 100%), with setup at +90.1 ps at global route and the lanes 98.4 to
+98.8% in their columns (``runs/release_1_1.rst``).
 
 Not done: the regions do not hold the clock tree, repair or hold cells, and
 the region boxes are derived twice, in the flow and in the check, from the

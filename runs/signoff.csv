@@ -1,31 +1,31 @@
 name,figure,value
 edec,bench_cycles,18387
 edec,bench_tokens_per_cycle,0.965
-edec,cell_area_um2,8996.71
+edec,cell_area_um2,8699.1
 edec,core_area_um2,53561.1
 edec,die_area_um2,54586.1
 edec,excepted_endpoints,436
 edec,exceptions,8
-edec,hold_slack_ns,0.008763
+edec,hold_slack_ns,0.008522
 edec,max_delays_ns,11.111
 edec,period_ns,1.111
-edec,power_mw,128.286
-edec,setup_slack_ns,0.099076
+edec,power_mw,126.843
+edec,setup_slack_ns,0.109453
 edec,synth_cells,51885
 edec,timed_endpoints,57012
-edec,wire_length_um,565718
+edec,wire_length_um,525148
 edec_eco,bench_cycles,18387
 edec_eco,bench_tokens_per_cycle,0.965
-edec_eco,cell_area_um2,8996.71
+edec_eco,cell_area_um2,8699.94
 edec_eco,core_area_um2,53561.1
 edec_eco,die_area_um2,54586.1
 edec_eco,excepted_endpoints,436
 edec_eco,exceptions,8
-edec_eco,hold_slack_ns,0.01091
+edec_eco,hold_slack_ns,0.009749
 edec_eco,max_delays_ns,11.111
 edec_eco,period_ns,1.111
-edec_eco,power_mw,128.408
-edec_eco,setup_slack_ns,0.090849
+edec_eco,power_mw,126.951
+edec_eco,setup_slack_ns,0.103363
 edec_eco,synth_cells,51885
 edec_eco,timed_endpoints,57012
-edec_eco,wire_length_um,565718
+edec_eco,wire_length_um,525156

@@ -343,3 +343,30 @@ Not checked
   the views were written without one.
 * The top's session does not place or route, so no top has yet used the open
   keep-out in the abstract.
+
+Release 1.1 layout
+------------------
+
+The check ran again on the release 1.1 layout (memory clock advance,
+placement regions, pins of release 1.0, restitch fix of commit 21bd8e7), with
+the same commands, and passed at every corner on both levels. No clocked arc
+differs from the block's own timing by more than 0.6 ps at any port
+(``bs_data`` setup at SS, both levels). The reset arcs carry the capturing
+synchronizer's latency as before (210.3 ps on ``core_clk`` at SS in the
+baseline, 214.5 ps in the ECO).
+
+Worst slack in ps at the ports, copy ``a`` of the top against the block, in
+the baseline:
+
+====== ============= ============= ============= =============
+Corner Input setup   Input hold    Output setup  Output hold
+====== ============= ============= ============= =============
+SS     255.2 / 159.9 41.3 / 24.2   303.7 / 250.7 107.5 / 67.2
+TT     350.9 / 274.8 25.9 / 13.3   418.5 / 381.4 73.7 / 44.2
+FF     402.0 / 337.0 16.0 / 5.1    484.9 / 457.2 52.7 / 28.7
+====== ============= ============= ============= =============
+
+The ECO's figures lie within 17 ps of these (its input hold at FF is 17.4 and
+6.5 ps). The block's own input hold at FF, 5.1 ps, comes from the hand-off
+SDC without a driving cell, as before (2.5 ps on the release 1.0 layout), and
+the sign-off run with the specified driver gives more.
