@@ -34,6 +34,8 @@ pins fixed, 2 um gap            global route n/a           n/a          n/a    n
 4 um gap, sign-off failed       sign-off     +118.7 ps     pass         0      +13.1 ps  0     0     29,465
 restitch tail fixed             sign-off     +109.5 ps     pass         0      +8.5 ps   0     0     29,575
 ECO of that layout              sign-off     +103.4 ps     pass         0      +9.7 ps   0     0     29,576
+release 1.1, edec (clean)       sign-off     +109.5 ps     pass         0      +8.5 ps   0     0     29,575
+release 1.1, edec_eco (clean)   sign-off     +103.4 ps     pass         0      +9.7 ps   0     0     29,576
 =============================== ============ ============= ============ ====== ========= ===== =============
 
 Records

@@ -89,6 +89,32 @@ slew 310.4 ps of 320 at SS (a scan input in lane 0's context map), power
 127.0 mW, and the drops 1.71% and 1.85%. The memory legs of every lane's
 token loop lose 6 to 10 ps to the update (``make eco-loops``).
 
+The clean release run
+---------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit 3a0fe8e,
+beside the working copy so that the lock was compared, with an empty build
+folder, took 41.5 minutes (while CI ran on another clone for the first 11).
+It rebuilt both levels and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS edec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS edec_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both runs held the release bars, and their figures equal the recorded ones
+(edec setup 0.10945 ns, hold 0.008522 ns, 126.84 mW; edec_eco 0.10336 ns,
+0.009749 ns, 126.95 mW). Every own check then passed: the floorplan check on
+the placed and final layout with the region shares and its bad-input test,
+the equivalence of the synthesized netlist, the clock report at three
+corners, the reset simulation, the ECO check (35 of 60,611 resized) with its
+bad-input cases on the placed and the final DEF, the decoupling report, the
+ECO loop analysis (no withdrawn cell in any stage), the views check on both
+levels, the pin tables equal to the committed ones, and the scan shift
+through all 16 chains of both final netlists. The restitch reported its
+functional connections unchanged at 167,675 input pins. CI (``.ci/run`` with
+an empty HOME) passed on a clean clone of the same commit in 11 minutes.
+
 Not done or not met
 -------------------
 
