@@ -94,6 +94,40 @@ barrier would then wait for ever. Otherwise packets are taken in arrival
 order. A group-data packet waits at the head of the input only until its
 lane's FIFO has room for it.
 
+The rule above holds for the levels ``edec`` and ``edec_eco`` (releases 1.0 and
+1.1). From release 1.2 (level ``edec_eco2``) a barrier no longer waits for ever
+on a malformed stream; the next subsection says how.
+
+Barrier with an open group (release 1.2, ``edec_eco2``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A group is open on a lane from the packet with ``first`` that the block takes
+until the packet with ``last``. A configuration or table packet that reaches the
+head of the input while groups are open cuts them, on every such lane at once,
+and then waits as before until every group that was opened has sent its end
+marker.
+
+* The cut ends the group's data: the group's bitstream is the payload words
+  taken before the barrier. The lane decodes them as usual. When a token needs
+  bits beyond them, the group stops with status code 8 (group cut, lane in bits
+  9:8) and that token is not sent; the end marker has bit 31 set and bits 30:0
+  the number of values sent.
+* A cut group that has sent ``value_count`` values before it needs a missing
+  bit ends normally: end marker with bit 31 clear and no status word.
+* Any other stop (codes 2, 4, 7) keeps its own code.
+* The lane's open state is cleared by the cut. Later packets of the cut group
+  (without ``first``) are refused with code 6, and a packet with ``first``
+  opens a new group.
+* Groups that the lane received whole before the cut, and the groups of other
+  lanes, are not changed. A stream that keeps the rule above decodes exactly as
+  it does on ``edec`` and ``edec_eco``.
+* A code-8 status word is judged by the error mask in force before the
+  barrier's own configuration is taken, since the barrier waits for the cut
+  group's end marker and its status word leaves first.
+* A cut takes one entry of each cut lane's FIFO, which no group packet
+  reserved, so ``bs_room`` is not changed by it. The cut waits at the head until
+  every cut lane's FIFO has room for that entry.
+
 Lane room
 ~~~~~~~~~
 
@@ -244,13 +278,15 @@ Code   Name                 Cause
 5      bad packet           an unknown type, or group data of 0 or more than 4 words
 6      group refused        see Bitstream packets
 7      group aborted        a fabric reset ended an open group
+8      group cut            a barrier cut the group, and a token needed bits
+                            beyond its data (release 1.2, ``edec_eco2``)
 ====== ==================== ========================================================
 
 =========== =====================================================
 Bits        Field
 =========== =====================================================
 7:0         code
-9:8         lane (codes 2, 3, 4, 6, 7)
+9:8         lane (codes 2, 3, 4, 6, 7, 8)
 15:10       cluster (code 1)
 19:16       reason (code 1) or packet type (code 5)
 31:20       zero
