@@ -188,6 +188,7 @@ eco-loops: $(ECO_LOOPS_BASELINE)/synth.v $(foreach stage,$(ECO_LOOPS_STAGES),$(E
 # checks
 
 include flow/test.mk
+include eco/sources.mk
 
 checks: check-floorplan check-floorplan-test equivalence
 
