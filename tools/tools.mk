@@ -11,3 +11,8 @@ ECO_LAYOUT = BUILD_DIR=$(ECO_DIR) laypnr -no_init -no_splash -threads $(LAYOUT_T
 SIMULATE = poppy sim
 EQUIVALENCE = BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" \
   tools/equivalence.sh
+
+# Synthesis and layout of another level: $(1) is its build folder, $(2) its
+# RTL files.
+synthesize_level = BUILD_DIR=$(1) THREADS=$(THREADS) RTL_FILES="$(2)" gatesyn tools/synth.tcl
+layout_level = BUILD_DIR=$(1) laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
