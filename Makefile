@@ -189,6 +189,7 @@ eco-loops: $(ECO_LOOPS_BASELINE)/synth.v $(foreach stage,$(ECO_LOOPS_STAGES),$(E
 
 include flow/test.mk
 include eco/sources.mk
+include eco/bench.mk
 
 checks: check-floorplan check-floorplan-test equivalence
 

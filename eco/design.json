@@ -52,8 +52,10 @@
   "bench": {
     "top": "edec_tb",
     "files": [
+      "build/eco2/src/tb/edec_tb_cut_cases.sv",
       "build/eco2/src/tb/edec_tb_dma.sv",
       "build/eco2/src/tb/edec_tb_receiver.sv",
+      "build/eco2/src/tb/edec_tb_cut.sv",
       "build/eco2/src/tb/edec_tb.sv"
     ],
     "inc": [],
@@ -73,7 +75,8 @@
       "+test=core_reset +seed=1",
       "+test=fabric_reset +seed=1",
       "+test=refused",
-      "+test=noroom"
+      "+test=noroom",
+      "+test=cut +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,68 @@
+# Cut cases of the release 1.2 bench, run on the released RTL
+
+ECO2_RELEASED_DIR := build/eco2/released
+ECO2_BENCH_MODELS := $(wildcard tb/models/*.sv)
+ECO2_CUT_BENCH := $(addprefix $(ECO2_SOURCES)/tb/,edec_tb_cut_cases.sv edec_tb_dma.sv edec_tb_receiver.sv \
+  edec_tb_cut.sv edec_tb.sv)
+ECO2_CUT_ARGS = +test=cut +case=$(1) +seed=1 +period_ns=1.111
+ECO2_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(THREADS)
+
+# verdict from a run's log, which fails the target with the case
+define eco2_verdict
+if grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1); then \
+  echo "$(2): PASS (log $(1))"; \
+else \
+  grep -m1 'BENCH FAIL' $(1) || echo "no verdict in $(1)"; \
+  echo "$(2): FAIL (log $(1))"; exit 1; \
+fi
+endef
+
+.PHONY: eco2-cut-cases eco2-fault-released eco2-fault-released-sim eco2-fault-test eco2-fault-sweep
+
+# The cases' packets and tokens come from the model of the release 1.2 sources.
+eco2-cut-cases: eco2-sources
+	python3 eco/gen_cut_cases.py --model $(ECO2_SOURCES)/model
+
+$(ECO2_RELEASED_DIR)/obj/bench: $(ECO2_SOURCES)/applied $(RTL_FILES) $(ECO2_BENCH_MODELS) eco/bench.mk
+	rm -rf $(ECO2_RELEASED_DIR)/obj
+	mkdir -p $(ECO2_RELEASED_DIR)
+	verilator $(ECO2_VERILATOR_FLAGS) --top-module edec_tb --Mdir $(ECO2_RELEASED_DIR)/obj -o bench \
+	  $(ECO2_BENCH_MODELS) $(RTL_FILES) $(ECO2_CUT_BENCH) > $(ECO2_RELEASED_DIR)/build.log 2>&1 \
+	  || { tail -20 $(ECO2_RELEASED_DIR)/build.log; exit 1; }
+
+# the fault case in Verilator, the sign-off bench's simulator, and in ours
+eco2-fault-released: $(ECO2_RELEASED_DIR)/obj/bench
+	$< +verilator+seed+1 $(call ECO2_CUT_ARGS,fault) > $(ECO2_RELEASED_DIR)/fault.log 2>&1 || true
+	grep -E '^ +[0-9.]+ ns |^fault case|^  |BENCH' $(ECO2_RELEASED_DIR)/fault.log || true
+	@$(call eco2_verdict,$(ECO2_RELEASED_DIR)/fault.log,fault case on the released RTL in Verilator)
+
+eco2-fault-released-sim: $(ECO2_SOURCES)/applied $(RTL_FILES)
+	mkdir -p $(ECO2_RELEASED_DIR)
+	$(SIMULATE_TOP) edec_tb $(ECO2_BENCH_MODELS) $(RTL_FILES) $(ECO2_CUT_BENCH) $(call ECO2_CUT_ARGS,fault) \
+	  > $(ECO2_RELEASED_DIR)/fault_sim.log 2>&1 || true
+	grep -E '^fault case|BENCH' $(ECO2_RELEASED_DIR)/fault_sim.log || true
+	@$(call eco2_verdict,$(ECO2_RELEASED_DIR)/fault_sim.log,fault case on the released RTL in the simulator)
+
+# Each check of the fault case fails once on a broken copy of the bench.
+eco2-fault-test: $(ECO2_SOURCES)/applied $(RTL_FILES) eco/test_cut_fault.sh eco/gen_cut_cases.py
+	SIMULATE="$(SIMULATE_TOP)" RTL_FILES="$(RTL_FILES)" eco/test_cut_fault.sh $(ECO2_SOURCES) build/eco2/cut_test \
+	  2>&1 | tee build/eco2/cut_test.log
+
+# The fault case with the fabric reset moved against the credit hold and made
+# shorter or longer, at three core clock periods, on the Verilator build.
+ECO2_SWEEP_PERIODS := 0.9 1.111 1.3
+ECO2_SWEEP_PULSES := 1 4
+ECO2_SWEEP_WAITS := 0 1 2 3 5 8 13 24 50 100 150 200
+
+eco2-fault-sweep: $(ECO2_RELEASED_DIR)/obj/bench
+	mkdir -p $(ECO2_RELEASED_DIR)/sweep
+	rm -f $(ECO2_RELEASED_DIR)/sweep.txt
+	for period in $(ECO2_SWEEP_PERIODS); do for pulse in $(ECO2_SWEEP_PULSES); do for wait in $(ECO2_SWEEP_WAITS); do \
+	  log=$(ECO2_RELEASED_DIR)/sweep/period$$period-pulse$$pulse-wait$$wait.log; \
+	  $< +verilator+seed+1 +test=cut +case=fault +seed=1 +period_ns=$$period +reset_pulse=$$pulse \
+	    +reset_wait=$$wait > $$log 2>&1 || true; \
+	  echo "$$period $$pulse $$wait $$(grep -m1 'BENCH' $$log || echo 'no verdict')" >> $(ECO2_RELEASED_DIR)/sweep.txt; \
+	done; done; done
+	echo "fault case sweep: $$(grep -c 'BENCH PASS' $(ECO2_RELEASED_DIR)/sweep.txt) of $$(wc -l < $(ECO2_RELEASED_DIR)/sweep.txt) runs pass"
+	! grep -v 'BENCH PASS' $(ECO2_RELEASED_DIR)/sweep.txt
