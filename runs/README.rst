@@ -70,5 +70,8 @@ Records
   restitch had rewired a functional inverter, and the fix.
 * ``release_1_1.rst``: the job that led to release 1.1, with its targets
   before and after.
+* ``eco2_fault_released.rst``: the release 1.2 bench's fault case (a fabric
+  reset while credits hold back end markers) on the released RTL, which
+  passes it.
 * ``signoff.csv``: the figures of the latest recorded runs of both levels,
   written by the sign-off command.
