@@ -8,7 +8,7 @@ ECO2_BENCH_FILES := $(wildcard eco/tb/*)
 ECO2_CASE_FILES := $(wildcard eco/tests/cases/*)
 ECO2_BASE_FILES := $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.py tests/cases/*)
 
-.PHONY: eco2-sources
+.PHONY: eco2-sources eco2-model-test
 
 eco2-sources: $(ECO2_SOURCES)/applied
 
@@ -23,3 +23,7 @@ $(ECO2_SOURCES)/applied: $(ECO2_BASE_FILES) $(ECO2_PATCHES) $(ECO2_BENCH_FILES) 
 	if [ -n "$(ECO2_BENCH_FILES)" ]; then cp $(ECO2_BENCH_FILES) $(ECO2_SOURCES)/tb/; fi
 	if [ -n "$(ECO2_CASE_FILES)" ]; then cp $(ECO2_CASE_FILES) $(ECO2_SOURCES)/tests/cases/; fi
 	touch $@
+
+# group cut checks on the patched model, and the locked cases on every level
+eco2-model-test: eco2-sources
+	python3 eco/model_cut_test.py $(ECO2_SOURCES)/model/edec_model.py --cases tests/cases
