@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# scripts/check_eco.py --baseline build/edec/final.def --eco build/edec_eco/final.def
+# scripts/check_eco.py --baseline build/edec/final.def --eco build/edec_eco/final.def [--limit PCT] [--list FILE]
 
 import argparse
 import fnmatch
@@ -57,6 +57,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--baseline", required=True)
     parser.add_argument("--eco", required=True)
+    parser.add_argument("--limit", type=float, default=CHANGE_LIMIT_PCT,
+                        help="changed standard cells allowed, in percent of the baseline's")
+    parser.add_argument("--list", help="file that lists each changed cell with its kind")
     args = parser.parse_args()
 
     baseline = read_def(args.baseline)
@@ -117,10 +120,17 @@ def main():
     changed = len(added) + len(removed) + len(resized) + len(moved)
     share = 100.0 * changed / max(len(old_cells), 1)
     print(f"baseline cells {len(old_cells)}: added {len(added)}, removed {len(removed)}, "
-          f"resized {len(resized)}, moved {len(moved)}; changed {changed} ({share:.2f} %, limit {CHANGE_LIMIT_PCT} %)")
+          f"resized {len(resized)}, moved {len(moved)}; changed {changed} ({share:.2f} %, limit {args.limit} %)")
+    if args.list:
+        with open(args.list, "w") as handle:
+            for kind, names, design in (("added", added, new_cells), ("removed", removed, old_cells),
+                                        ("resized", resized, new_cells), ("moved", moved, new_cells)):
+                for name in sorted(names):
+                    extra = f" from {old_cells[name][0]}" if kind == "resized" else ""
+                    handle.write(f"{kind} {name} {design[name][0]}{extra}\n")
     if not old_cells:
         failures.append(f"no standard cells in {args.baseline}")
-    if share > CHANGE_LIMIT_PCT:
+    if share > args.limit:
         failures.append(f"changed cells are {share:.2f} % of the baseline")
 
     for failure in failures:

@@ -1,16 +1,17 @@
 #!/bin/bash
-# Bad-input test of the ECO check: scripts/test_check_eco.sh BASELINE.def [WORK_DIR]
+# Bad-input test of the ECO check: scripts/test_check_eco.sh BASELINE.def [WORK_DIR [LIMIT_PCT]]
 set -uo pipefail
 
 baseline=$1
 work=${2:-build/edec_eco/check_test}
+limit=${3:-8}
 mkdir -p "$work"
 
-python3 - "$baseline" "$work" <<'PY'
+python3 - "$baseline" "$work" "$limit" <<'PY'
 import re
 import sys
 
-baseline, work = sys.argv[1], sys.argv[2]
+baseline, work, limit_pct = sys.argv[1], sys.argv[2], float(sys.argv[3])
 text = open(baseline).read()
 placed = re.compile(r"(- (\S+) (\S+) (?:\+ SOURCE \w+ )?\+ PLACED \( )(-?\d+) (-?\d+)( \) \S+ ;)")
 
@@ -31,23 +32,25 @@ open(f"{work}/moved_sram.def", "w").write(macro)
 def functional(master):
     return not master.startswith(("TAPCELL", "FILLER", "DECAP", "fakeram"))
 
-# one functional cell in eleven moved by a site, over the 8 % allowance
+# one functional cell in eleven moved by a site, over the allowance
 index = 0
+step = 11 if limit_pct >= 8 else 50
 def shift(match):
     global index
     if not functional(match.group(3)):
         return match.group(0)
     index += 1
-    if index % 11:
+    if index % step:
         return match.group(0)
     return f"{match.group(1)}{int(match.group(4)) + 54} {match.group(5)}{match.group(6)}"
 moved = placed.sub(shift, text)
 open(f"{work}/moved_cells.def", "w").write(moved)
 
-# just over 8 % of the functional cells moved by a site. Counted against
-# every component, decoupling cells included, this would pass.
+# just over the allowance (8.2 % for 8 %, 1.05 % for 1 %) of the functional
+# cells moved by a site. Counted against every component, decoupling cells
+# included, this would pass.
 total = sum(1 for match in placed.finditer(text) if functional(match.group(3)))
-limit = int(total * 0.082) + 1
+limit = int(total * limit_pct * (1.025 if limit_pct >= 8 else 1.05) / 100) + 1
 index = 0
 def shift_few(match):
     global index
@@ -69,7 +72,7 @@ PY
 [ $? -eq 0 ] || { echo "TEST FAILED: could not make the damaged copies"; exit 1; }
 
 status=0
-python3 scripts/check_eco.py --baseline "$baseline" --eco "$work/same.def" > "$work/same.log" 2>&1
+python3 scripts/check_eco.py --baseline "$baseline" --eco "$work/same.def" --limit "$limit" > "$work/same.log" 2>&1
 if [ $? -ne 0 ]; then
   echo "TEST FAILED: the check fails an unchanged layout"
   cat "$work/same.log"
@@ -79,7 +82,7 @@ fi
 for case in "banned_cell:banned cell" "moved_sram:SRAM " "moved_cells:changed cells are" "over_limit:changed cells are" "moved_pin:pins differ"; do
   name=${case%%:*}
   message=${case#*:}
-  python3 scripts/check_eco.py --baseline "$baseline" --eco "$work/$name.def" > "$work/$name.log" 2>&1
+  python3 scripts/check_eco.py --baseline "$baseline" --eco "$work/$name.def" --limit "$limit" > "$work/$name.log" 2>&1
   code=$?
   if [ $code -eq 0 ]; then
     echo "TEST FAILED: the check passes $name.def"
