@@ -190,6 +190,7 @@ eco-loops: $(ECO_LOOPS_BASELINE)/synth.v $(foreach stage,$(ECO_LOOPS_STAGES),$(E
 include flow/test.mk
 include eco/sources.mk
 include eco/bench.mk
+include eco/eco2.mk
 
 checks: check-floorplan check-floorplan-test equivalence
 

@@ -1,0 +1,730 @@
+#!/usr/bin/env python3
+"""Functional ECO patch: the cells that turn a placed netlist into a new RTL's.
+
+We simulate the routed netlist and the new RTL's synthesized netlist on the
+same random register states and inputs, find each register input, clock-gate
+enable, SRAM input and port whose function changed, and copy the logic behind
+it from the new netlist only as far back as the first net that the routed
+netlist already carries. The result is a list of new cells and new
+connections that flow/eco2.tcl applies to the database.
+"""
+
+import argparse
+import fnmatch
+import gzip
+import json
+import random
+import re
+import sys
+from collections import defaultdict
+
+# liberty
+
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for match in re.finditer(r"\n\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", text):
+            name = match.group(1)
+            if name in cells:
+                continue
+            body = block_after(text, match.end() - 1)
+            cell = {"pins": {}, "sequential": False}
+            if re.search(r"\b(ff|latch|ff_bank|statetable)\s*\(", body) or "clock_gating_integrated_cell" in body:
+                cell["sequential"] = True
+            for pin in re.finditer(r"\n\s*pin\s*\(\s*\"?([A-Za-z0-9_\[\]]+)\"?\s*\)\s*\{", body):
+                pin_body = block_after(body, pin.end() - 1)
+                pin_body = re.sub(r"\n\s*(timing|internal_power)\s*\(\s*\)\s*\{", "\n", pin_body)
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body)
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body)
+                cell["pins"][pin.group(1)] = {
+                    "direction": direction.group(1) if direction else "input",
+                    "function": function.group(1) if function else None,
+                }
+            for bus in re.finditer(r"\n\s*bus\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", body):
+                bus_body = block_after(body, bus.end() - 1)
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", bus_body)
+                cell["pins"][bus.group(1)] = {"direction": direction.group(1) if direction else "input",
+                                              "function": None, "bus": True}
+            cells[name] = cell
+    return cells
+
+
+def block_after(text, open_brace):
+    depth = 0
+    for index in range(open_brace, len(text)):
+        character = text[index]
+        if character == "{":
+            depth += 1
+        elif character == "}":
+            depth -= 1
+            if depth == 0:
+                return text[open_brace + 1:index]
+    raise ValueError("unbalanced Liberty group")
+
+
+def compile_function(function, pins):
+    expression = function.replace("!", " ~").replace("*", " & ").replace("+", " | ")
+    for pin in sorted(pins, key=len, reverse=True):
+        expression = re.sub(r"\b%s\b" % re.escape(pin), "v[%r]" % pin, expression)
+    return eval("lambda v, m: (%s) & m" % expression)
+
+
+# netlist
+
+class Netlist:
+    def __init__(self, path):
+        self.ports = {}
+        self.instances = {}
+        self.aliases = []
+        self.read(path)
+
+    def read(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", "", text)
+        body = text[text.index(";", text.index("module")) + 1:text.rindex("endmodule")]
+        for statement in split_statements(body):
+            statement = statement.strip()
+            if not statement:
+                continue
+            keyword = statement.split(None, 1)[0]
+            if keyword in ("input", "output", "inout"):
+                width, names = declaration(statement[len(keyword):])
+                for name in names:
+                    for bit in bits(name, width):
+                        self.ports[bit] = keyword
+            elif keyword == "wire":
+                continue
+            elif keyword == "assign":
+                left, right = statement[len("assign"):].split("=", 1)
+                self.aliases.append((net_name(left), net_name(right)))
+            else:
+                match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, re.S)
+                if not match:
+                    raise ValueError("unread statement: " + statement[:120])
+                master, name, connections = match.groups()
+                pins = {}
+                for pin in re.finditer(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", connections):
+                    text = pin.group(2).strip()
+                    if not text:
+                        continue
+                    if text.startswith("{"):
+                        elements = []
+                        for element in text.strip("{}").split(","):
+                            elements.extend(constant_bits(element.strip()) or [net_name(element)])
+                        for index, element in enumerate(reversed(elements)):
+                            pins["%s[%d]" % (pin.group(1), index)] = element
+                    else:
+                        pins[pin.group(1)] = net_name(text)
+                if pins or not master.startswith(("TAPCELL", "FILLER", "DECAP")):
+                    self.instances[clean(name)] = (master, pins)
+
+
+def split_statements(body):
+    statement = []
+    escaped = False
+    for character in body:
+        if escaped:
+            statement.append(character)
+            if character in " \t\n":
+                escaped = False
+            continue
+        if character == "\\":
+            escaped = True
+            statement.append(character)
+            continue
+        if character == ";":
+            yield "".join(statement)
+            statement = []
+        else:
+            statement.append(character)
+
+
+def declaration(text):
+    text = text.strip()
+    width = None
+    match = re.match(r"\[(\d+):(\d+)\]\s*(.*)", text, re.S)
+    if match:
+        width = (int(match.group(1)), int(match.group(2)))
+        text = match.group(3)
+    return width, [clean(name) for name in text.split(",") if name.strip()]
+
+
+def bits(name, width):
+    if width is None:
+        return [name]
+    high, low = width
+    step = 1 if high >= low else -1
+    return ["%s[%d]" % (name, index) for index in range(low, high + step, step)]
+
+
+def clean(name):
+    name = name.strip()
+    if name.startswith("\\"):
+        name = name[1:]
+    return name.strip()
+
+
+def constant_bits(text):
+    match = re.fullmatch(r"(\d+)'([bh])([0-9a-fA-F]+)", text)
+    if not match:
+        return None
+    width = int(match.group(1))
+    value = int(match.group(3), 2 if match.group(2) == "b" else 16)
+    return ["const%d" % ((value >> index) & 1) for index in reversed(range(width))]
+
+
+def net_name(text):
+    text = text.strip()
+    if re.fullmatch(r"1'b[01]|1'h[01]", text):
+        return "const" + text[-1]
+    match = re.fullmatch(r"(\\\S+|[A-Za-z_][\w$]*)\s*(\[\d+\])?", text)
+    if not match:
+        raise ValueError("unread net: " + text)
+    return clean(match.group(1)) + (match.group(2) or "")
+
+
+# simulation
+
+class Simulation:
+    """Every net of a netlist as a bit vector over the random patterns."""
+
+    def __init__(self, netlist, cells, sources, width, scan_enable):
+        self.netlist = netlist
+        self.cells = cells
+        self.mask = (1 << width) - 1
+        self.value = {"const0": 0, "const1": self.mask}
+        self.driver = {}
+        self.sinks = defaultdict(list)
+        self.functions = {}
+        for name, (master, pins) in netlist.instances.items():
+            cell = cells.get(master)
+            if cell is None:
+                raise ValueError("no Liberty cell for %s (%s)" % (master, name))
+            for pin, net in pins.items():
+                info = cell["pins"].get(pin)
+                if info is None:
+                    raise ValueError("pin %s of %s is not in Liberty" % (pin, master))
+                if info["direction"] == "output":
+                    self.driver[net] = (name, pin)
+                else:
+                    self.sinks[net].append((name, pin))
+        # sources: ports, register and clock-gate outputs, SRAM outputs
+        for port, direction in netlist.ports.items():
+            if direction == "input":
+                self.value[port] = 0 if port == scan_enable else sources(("port", port))
+        for name, (master, pins) in netlist.instances.items():
+            cell = cells[master]
+            if not cell["sequential"] and not cell.get("macro"):
+                continue
+            for pin, net in pins.items():
+                if cell["pins"][pin]["direction"] != "output":
+                    continue
+                if cell.get("macro"):
+                    self.value[net] = sources(("macro", name, pin))
+                elif pin in ("QN",):
+                    self.value[net] = self.mask ^ sources(("register", register_name(name)))
+                elif pin == "Q":
+                    self.value[net] = sources(("register", register_name(name)))
+                else:
+                    self.value[net] = sources(("clock", name, pin))
+        self.evaluate()
+
+    def evaluate(self):
+        count = {}
+        waiting = defaultdict(list)
+        ready = []
+        for name, (master, pins) in self.netlist.instances.items():
+            cell = self.cells[master]
+            if cell["sequential"] or cell.get("macro"):
+                continue
+            missing = {net for pin, net in pins.items()
+                       if cell["pins"][pin]["direction"] != "output" and net not in self.value}
+            count[name] = len(missing)
+            for net in missing:
+                waiting[net].append(name)
+            if not missing:
+                ready.append(name)
+        while ready:
+            name = ready.pop()
+            master, pins = self.netlist.instances[name]
+            cell = self.cells[master]
+            inputs = {pin: self.value[net] for pin, net in pins.items() if cell["pins"][pin]["direction"] != "output"}
+            for pin, net in pins.items():
+                info = cell["pins"][pin]
+                if info["direction"] != "output":
+                    continue
+                key = (master, pin)
+                if key not in self.functions:
+                    if info["function"] is None:
+                        raise ValueError("%s/%s has no function" % (master, pin))
+                    self.functions[key] = compile_function(info["function"], list(inputs))
+                self.value[net] = self.functions[key](inputs, self.mask)
+                for other in waiting.pop(net, []):
+                    count[other] -= 1
+                    if count[other] == 0:
+                        ready.append(other)
+        unresolved = [name for name, number in count.items() if number > 0]
+        if unresolved:
+            raise ValueError("%d cells in a loop or undriven, e.g. %s" % (len(unresolved), unresolved[:5]))
+
+    def get(self, net):
+        return self.value[net]
+
+
+def biased_bits(generator, width):
+    """Random bits in eight blocks of their own bias (1/2, 1/4, 3/4, 1/8, 7/8,
+    1/16, 15/16, 1/2), so that wide ANDs and ORs of the sources also take
+    both values."""
+    block = width // 8
+    word = 0
+    for index, (depth, invert) in enumerate(((1, 0), (2, 0), (2, 1), (3, 0), (3, 1), (4, 0), (4, 1), (1, 0))):
+        size = block if index < 7 else width - 7 * block
+        bits = (1 << size) - 1
+        for _ in range(depth):
+            bits &= generator.getrandbits(size) if not invert else ~generator.getrandbits(size) & ((1 << size) - 1)
+        if invert:
+            bits ^= (1 << size) - 1
+        word |= bits << (index * block)
+    return word
+
+
+def register_name(instance):
+    return instance.split("$")[0]
+
+
+# patch
+
+
+def clock_gates(netlist, simulation, cells):
+    """Each register's clock gates, nearest first, through the clock tree's buffers."""
+    gates_of = {}
+    chain_cache = {}
+
+    def chain(net):
+        if net in chain_cache:
+            return chain_cache[net]
+        result = []
+        driver = simulation.driver.get(net)
+        if driver is not None:
+            instance, pin = driver
+            master, pins = netlist.instances[instance]
+            if master.startswith("ICG"):
+                result = [instance] + chain(pins["CLK"])
+            elif master.startswith(("BUF", "INV", "CKINV", "HB")):
+                inputs = [other for other_pin, other in pins.items()
+                          if cells[master]["pins"][other_pin]["direction"] != "output"]
+                result = chain(inputs[0])
+        chain_cache[net] = result
+        return result
+
+    for name, (master, pins) in netlist.instances.items():
+        cell = cells[master]
+        if cell["sequential"] and not master.startswith("ICG") and "CLK" in pins:
+            gates_of[register_name(name)] = chain(pins["CLK"])
+    return gates_of
+
+
+def gate_names(gates_of):
+    """A name for each clock gate that holds in both netlists: its own if it
+    is instantiated in the RTL, else the registers that it clocks directly."""
+    members = defaultdict(list)
+    for register, gates in gates_of.items():
+        if gates:
+            members[gates[0]].append(register)
+    names = {}
+    for gate in {gate for gates in gates_of.values() for gate in gates}:
+        if "$" in gate:
+            names[gate] = "clocks " + " ".join(sorted(members.get(gate, [])))
+        else:
+            names[gate] = gate
+    return names
+
+
+def enable_value(gates, simulation, netlist, mask):
+    value = mask
+    for gate in gates:
+        master, pins = netlist.instances[gate]
+        enable = simulation.get(pins["ENA"])
+        if "SE" in pins:
+            enable |= simulation.get(pins["SE"])
+        value &= enable
+    return value
+
+
+def sink_pins(netlist, cells, ignored):
+    """Pins whose function must match: register data, clock-gate enables, SRAM inputs and ports."""
+    result = {}
+    for name, (master, pins) in netlist.instances.items():
+        cell = cells[master]
+        if cell.get("macro"):
+            for pin, net in pins.items():
+                if cell["pins"][pin]["direction"] != "output" and pin not in cell.get("clocks", ()):
+                    result[("pin", name, pin)] = net
+        elif cell["sequential"]:
+            if master.startswith("ICG"):
+                continue
+            kind = "register"
+            data_pins = ("D",)
+            key_name = name if kind == "gate" else register_name(name)
+            for pin in data_pins:
+                if pin in pins:
+                    result[(kind, key_name, pin)] = pins[pin]
+    for port, direction in netlist.ports.items():
+        if direction == "output" and not any(fnmatch.fnmatchcase(port, pattern) for pattern in ignored):
+            result[("port", port, "")] = port
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--routed", required=True, help="the routed database's netlist")
+    parser.add_argument("--target", required=True, help="the new RTL's synthesized netlist")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--macro", nargs="*", default=[], help="macro cells, treated as black boxes")
+    parser.add_argument("--patterns", type=int, default=65536)
+    parser.add_argument("--verify-patterns", type=int, default=65536,
+                        help="fresh patterns on which the patched netlist must equal the target at every pin")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--tries", type=int, default=6)
+    parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--ignore-port", nargs="*", default=["scan_out*"],
+                        help="outputs that the synthesized netlist leaves tied, such as the scan outputs")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    cells = read_liberty(arguments.liberty)
+    for macro in arguments.macro:
+        cells[macro]["macro"] = True
+        cells[macro]["sequential"] = False
+        cells[macro]["clocks"] = [pin for pin in cells[macro]["pins"] if "clk" in pin.lower()]
+    routed = Netlist(arguments.routed)
+    target = Netlist(arguments.target)
+    macro_bits = expand_macro_buses(cells, arguments.macro)
+    for netlist in (routed, target):
+        for name, (master, pins) in netlist.instances.items():
+            if master in macro_bits:
+                for pin in pins:
+                    cells[master]["pins"].setdefault(pin, {"direction": macro_bits[master](pin), "function": None})
+
+    # Nets are matched on random patterns. Where the patched copy then
+    # differs from the target on fresh patterns, those patterns join the
+    # matching ones and the patch is built again.
+    generator = random.Random(arguments.seed)
+    drawn = {}
+    width = arguments.patterns
+    for attempt in range(1, arguments.tries + 1):
+
+        def sources(key):
+            if key not in drawn:
+                drawn[key] = biased_bits(generator, width)
+            return drawn[key]
+
+        old = Simulation(routed, cells, sources, width, arguments.scan_enable)
+        new = Simulation(target, cells, sources, width, arguments.scan_enable)
+        mask = old.mask
+
+        # nets of the routed netlist by function, the buffer tree's root first
+        by_value = {}
+        for net, value in old.value.items():
+            if net.startswith("const"):
+                continue
+            driver = old.driver.get(net)
+            depth = 0
+            if driver is not None:
+                master = routed.instances[driver[0]][0]
+                if master.startswith(("BUF", "HB")):
+                    depth = 1
+                if "clknet" in net or master.startswith(("CKINV",)):
+                    continue
+            best = by_value.get(value)
+            if best is None or depth < best[1]:
+                by_value[value] = (net, depth)
+
+        old_sinks = sink_pins(routed, cells, arguments.ignore_port)
+        new_sinks = sink_pins(target, cells, arguments.ignore_port)
+
+        # Clock gates pair up by the registers that they clock. A register's data
+        # counts only while its gates are open, which leaves synthesis free to
+        # choose it otherwise.
+        old_gates = clock_gates(routed, old, cells)
+        new_gates = clock_gates(target, new, cells)
+        old_gate_names = gate_names(old_gates)
+        new_gate_names = gate_names(new_gates)
+        old_gate_by_name = {name: gate for gate, name in old_gate_names.items()}
+        gate_pairs = {}
+        for gate, name in new_gate_names.items():
+            if name not in old_gate_by_name:
+                raise ValueError("clock gate %s (%s) has no twin in the routed netlist" % (gate, name[:80]))
+            gate_pairs[gate] = old_gate_by_name[name]
+        for gate, old_gate in gate_pairs.items():
+            new_sinks[("gate", old_gate, "ENA")] = target.instances[gate][1]["ENA"]
+            old_sinks[("gate", old_gate, "ENA")] = routed.instances[old_gate][1]["ENA"]
+
+        changed = []
+        added = []
+        for key, net in sorted(new_sinks.items()):
+            value = new.get(net)
+            if key not in old_sinks:
+                added.append(key)
+                continue
+            difference = old.get(old_sinks[key]) ^ value
+            if key[0] == "register":
+                difference &= enable_value(new_gates.get(key[1], []), new, target, old.mask)
+            if difference:
+                changed.append(key)
+        removed = sorted(key for key in old_sinks if key not in new_sinks and key[0] != "port")
+
+        patch = {"cells": [], "nets": [], "reconnect": [], "registers": [], "changed": [], "removed": []}
+        copies = {}
+        counter = [0]
+
+        def unit_of(name):
+            return name.split(".")[0] if name.startswith("u_") else "top"
+
+        def fresh_net(unit):
+            counter[0] += 1
+            name = "%s.eco_net_%d" % (unit, counter[0]) if unit != "top" else "eco_net_%d" % counter[0]
+            patch["nets"].append(name)
+            return name
+
+        def fresh_cell(unit):
+            counter[0] += 1
+            return "%s.eco_cell_%d" % (unit, counter[0]) if unit != "top" else "eco_cell_%d" % counter[0]
+
+        added_registers = {key[1] for key in added if key[0] == "register"}
+        register_output = {}
+
+        def copy(net, unit):
+            """A net of the routed netlist, old or new, with the function of the target's net."""
+            if net in copies:
+                return copies[net]
+            if net.startswith("const"):
+                return net
+            value = new.get(net)
+            match = None
+            if value not in (0, mask):
+                match = by_value.get(value)
+            if match is not None:
+                copies[net] = match[0]
+                return match[0]
+            driver = new.driver.get(net)
+            if driver is None:
+                if net in target.ports:
+                    copies[net] = net
+                    return net
+                raise ValueError("net %s of the target has no driver" % net)
+            instance, pin = driver
+            master, pins = target.instances[instance]
+            if cells[master]["sequential"]:
+                register = register_name(instance)
+                if register not in added_registers:
+                    raise ValueError("register %s of the target is missing its routed twin" % register)
+                result = register_output.setdefault((register, pin), fresh_net(unit_of(instance)))
+                copies[net] = result
+                return result
+            complement = by_value.get(mask ^ value) if value not in (0, mask) else None
+            if complement is not None and master.startswith("INV"):
+                pass
+            cell_name = fresh_cell(unit)
+            output = fresh_net(unit)
+            copies[net] = output
+            connections = {}
+            for other_pin, other_net in pins.items():
+                if cells[master]["pins"][other_pin]["direction"] == "output":
+                    connections[other_pin] = output if other_pin == pin else None
+                else:
+                    connections[other_pin] = copy(other_net, unit)
+            patch["cells"].append({"name": cell_name, "master": master,
+                                   "pins": {key: value for key, value in connections.items() if value is not None}})
+            return output
+
+        for key in changed:
+            kind, name, pin = key
+            unit = unit_of(name)
+            net = new_sinks[key]
+            source = copy(net, unit)
+            patch["changed"].append({"kind": kind, "name": name, "pin": pin, "net": source})
+        for key in added:
+            kind, name, pin = key
+            if kind != "register":
+                raise ValueError("the target adds a %s (%s), which the patch does not place" % (kind, name))
+            instance = next(instance for instance in target.instances if register_name(instance) == name)
+            master, pins = target.instances[instance]
+            source = copy(pins[pin], unit_of(name))
+            clock_net = pins.get("CLK")
+            twin = None
+            for other, (other_master, other_pins) in target.instances.items():
+                if other_pins.get("CLK") == clock_net and register_name(other) not in added_registers \
+                        and cells[other_master]["sequential"] and not other_master.startswith("ICG") \
+                        and register_name(other) in {register_name(name) for name in routed.instances}:
+                    twin = register_name(other)
+                    break
+            if twin is None:
+                raise ValueError("no routed register shares the clock of %s" % name)
+            outputs = {pin_name: register_output.get((name, pin_name)) for pin_name in ("QN", "Q")}
+            if all(value is None for value in outputs.values()):
+                outputs["QN"] = register_output.setdefault((name, "QN"), fresh_net(unit_of(name)))
+            patch["registers"].append({"name": instance, "master": master, "data": source,
+                                       "clock_like": twin, "outputs": {k: v for k, v in outputs.items() if v}})
+        for key in removed:
+            patch["removed"].append(list(key))
+
+        # the patch must rebuild every changed pin: simulate its cells on the routed values
+        check = dict(old.value)
+        for register in patch["registers"]:
+            for pin, net in register["outputs"].items():
+                state = drawn.get(("register", register_name(register["name"])))
+                if state is None:
+                    raise ValueError("register %s never drew a state" % register["name"])
+                check[net] = state if pin == "Q" else mask ^ state
+        remaining = list(patch["cells"])
+        progress = True
+        while remaining and progress:
+            progress = False
+            for cell in list(remaining):
+                master = cell["master"]
+                inputs = {pin: net for pin, net in cell["pins"].items() if cells[master]["pins"][pin]["direction"] != "output"}
+                if not all(net in check for net in inputs.values()):
+                    continue
+                values = {pin: check[net] for pin, net in inputs.items()}
+                for pin, net in cell["pins"].items():
+                    if cells[master]["pins"][pin]["direction"] == "output":
+                        check[net] = compile_function(cells[master]["pins"][pin]["function"], list(values))(values, mask)
+                remaining.remove(cell)
+                progress = True
+        if remaining:
+            raise ValueError("%d patch cells could not be evaluated" % len(remaining))
+        failures = 0
+        for item in patch["changed"]:
+            key = (item["kind"], item["name"], item["pin"])
+            difference = check.get(item["net"], -1) ^ new.get(new_sinks[key])
+            if key[0] == "register":
+                difference &= enable_value(new_gates.get(key[1], []), new, target, mask)
+            if difference:
+                print("patch check failed on %s %s/%s" % key, file=sys.stderr)
+                failures += 1
+        for register in patch["registers"]:
+            key = ("register", register_name(register["name"]), "D")
+            if check.get(register["data"]) != new.get(new_sinks[key]):
+                print("patch check failed on the new register %s" % register["name"], file=sys.stderr)
+                failures += 1
+
+        # The matching may take a net for another whose function differs only on
+        # patterns that it never drew. A patched copy of the routed netlist must
+        # therefore equal the target at every pin on fresh patterns too.
+        patched = Netlist.__new__(Netlist)
+        patched.ports = dict(routed.ports)
+        patched.aliases = []
+        patched.instances = {name: (master, dict(pins)) for name, (master, pins) in routed.instances.items()}
+        register_instance = {register_name(name): name for name, (master, pins) in routed.instances.items()
+                             if cells[master]["sequential"]}
+        for cell in patch["cells"]:
+            patched.instances[cell["name"]] = (cell["master"], dict(cell["pins"]))
+        for register in patch["registers"]:
+            pins = {"D": register["data"]}
+            pins.update(register["outputs"])
+            patched.instances[register["name"]] = (register["master"], pins)
+        for item in patch["changed"]:
+            name = register_instance[item["name"]] if item["kind"] == "register" else item["name"]
+            patched.instances[name][1][item["pin"]] = item["net"]
+        verify_generator = random.Random(arguments.seed + 1000003 * attempt)
+        verify_drawn = {}
+
+        def verify_sources(key):
+            if key not in verify_drawn:
+                verify_drawn[key] = biased_bits(verify_generator, arguments.verify_patterns)
+            return verify_drawn[key]
+
+        check_old = Simulation(patched, cells, verify_sources, arguments.verify_patterns, arguments.scan_enable)
+        check_new = Simulation(target, cells, verify_sources, arguments.verify_patterns, arguments.scan_enable)
+        check_gates = clock_gates(patched, check_old, cells)
+        check_sinks = sink_pins(patched, cells, arguments.ignore_port)
+        for gate, old_gate in gate_pairs.items():
+            check_sinks[("gate", old_gate, "ENA")] = patched.instances[old_gate][1]["ENA"]
+        verify_failures = 0
+        verify_mask = 0
+        for key, net in sorted(new_sinks.items()):
+            if key not in check_sinks:
+                print("verify: %s %s %s is missing from the patched netlist" % key, file=sys.stderr)
+                verify_failures += 1
+                continue
+            difference = check_old.get(check_sinks[key]) ^ check_new.get(net)
+            if key[0] == "register":
+                difference &= enable_value(new_gates.get(key[1], []), check_new, target, check_new.mask)
+            if difference:
+                verify_mask |= difference
+                print("verify: %s %s %s differs on %d of %d fresh patterns"
+                      % (key + (bin(difference).count("1"), arguments.verify_patterns)), file=sys.stderr)
+                verify_failures += 1
+        print("verified on %d fresh patterns: %d pins differ" % (arguments.verify_patterns, verify_failures))
+        if verify_failures == 0:
+            break
+        positions = [index for index in range(arguments.verify_patterns) if (verify_mask >> index) & 1][:512]
+        print("attempt %d: %d pins differ, %d patterns join the matching set" % (attempt, verify_failures, len(positions)))
+        for key in list(drawn):
+            value = verify_drawn.get(key)
+            bits = 0
+            for offset, index in enumerate(positions):
+                bit = generator.getrandbits(1) if value is None else (value >> index) & 1
+                bits |= bit << offset
+            drawn[key] |= bits << width
+        width += len(positions)
+
+    failures += verify_failures
+    with open(arguments.out, "w") as handle:
+        json.dump(patch, handle, indent=1)
+    # the same as Tcl lists, one an item, for the layout stage
+    with open(arguments.out.rsplit(".", 1)[0] + ".tcl.txt", "w") as handle:
+        for net in patch["nets"]:
+            handle.write(tcl_list(["net", net]) + "\n")
+        for cell in patch["cells"]:
+            pins = [word for pin, net in sorted(cell["pins"].items()) for word in (pin, net)]
+            handle.write(tcl_list(["cell", cell["name"], cell["master"]] + pins) + "\n")
+        for item in patch["changed"]:
+            handle.write(tcl_list(["change", item["kind"], item["name"], item["pin"], item["net"]]) + "\n")
+        for register in patch["registers"]:
+            outputs = [word for pin, net in sorted(register["outputs"].items()) for word in (pin, net)]
+            handle.write(tcl_list(["register", register["name"], register["master"], register["data"],
+                                   register["clock_like"]] + outputs) + "\n")
+    masters = defaultdict(int)
+    for cell in patch["cells"]:
+        masters[cell["master"]] += 1
+    print("pins changed: %d, registers added: %d, removed: %d" % (len(changed), len(added), len(removed)))
+    for item in patch["changed"]:
+        print("  changed %s %s %s" % (item["kind"], item["name"], item["pin"]))
+    for register in patch["registers"]:
+        print("  added register %s (%s), clocked like %s" % (register["name"], register["master"], register["clock_like"]))
+    for key in removed:
+        print("  removed %s %s %s" % key)
+    print("patch cells: %d (%s)" % (len(patch["cells"]), ", ".join("%s %d" % item for item in sorted(masters.items()))))
+    if failures:
+        sys.exit("the patch does not rebuild %d pins" % failures)
+
+
+def tcl_list(words):
+    for word in words:
+        if any(character in word for character in "{}\\ \t\n"):
+            raise ValueError("name %r does not fit a Tcl list" % word)
+    return " ".join("{%s}" % word for word in words)
+
+
+def expand_macro_buses(cells, macros):
+    directions = {}
+    for macro in macros:
+        pins = cells[macro]["pins"]
+
+        def direction(pin, pins=pins):
+            base = pin.split("[")[0]
+            return pins.get(base, {"direction": "input"})["direction"]
+        directions[macro] = direction
+    return directions
+
+
+if __name__ == "__main__":
+    main()
