@@ -11,3 +11,5 @@ ECO_LAYOUT = BUILD_DIR=$(ECO_DIR) laypnr -no_init -no_splash -threads $(LAYOUT_T
 SIMULATE = poppy sim
 EQUIVALENCE = BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" \
   tools/equivalence.sh
+EQUIVALENCE_PLACED = $(EQUIVALENCE) placed
+EQUIVALENCE_PLACED_TEST = $(EQUIVALENCE) placed-fault
