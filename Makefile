@@ -17,7 +17,7 @@ KIT_UPDATE_DIR := build/kit_update
 include tools/tools.mk
 
 .PHONY: all synth floorplan grid scan stitch place clock-tree restitch repair global-route route final gds views \
-  picture picture-routed signoff checks check-floorplan check-floorplan-test check-final clock-report equivalence clean \
+  picture picture-routed signoff checks check-floorplan check-floorplan-test check-final clock-report equivalence equivalence-placed equivalence-placed-test clean \
   kit-update eco check-eco check-eco-test check-eco-test-final eco-signoff hold-report decap-report pin-table eco-loops
 
 all: gds views checks
@@ -190,7 +190,7 @@ eco-loops: $(ECO_LOOPS_BASELINE)/synth.v $(foreach stage,$(ECO_LOOPS_STAGES),$(E
 include flow/test.mk
 include eco/sources.mk
 
-checks: check-floorplan check-floorplan-test equivalence
+checks: check-floorplan check-floorplan-test equivalence equivalence-placed equivalence-placed-test
 
 check-floorplan: $(BUILD_DIR)/scan.odb $(BUILD_DIR)/place.odb
 	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD_DIR)/scan.def $(LAYOUT) scripts/check_floorplan.tcl
@@ -250,6 +250,21 @@ decap-report: $(BUILD_DIR)/final.odb scripts/decap_capacitance.py
 
 equivalence: $(BUILD_DIR)/synth.v
 	$(EQUIVALENCE) 2>&1 | tee $(BUILD_DIR)/equivalence.log
+
+# The placed netlist, with the chains stitched and placement repair's cells,
+# against the RTL. Its bad-input test moves one functional input to another
+# flop's output, as the old restitch did, and must be refuted.
+$(BUILD_DIR)/place.v: $(BUILD_DIR)/place.odb scripts/placed_netlist.tcl $(FLOW_SCRIPTS)
+	$(LAYOUT) scripts/placed_netlist.tcl 2>&1 | tee $(BUILD_DIR)/place_netlist.log
+
+$(BUILD_DIR)/place_fault.v: $(BUILD_DIR)/place.odb scripts/placed_netlist.tcl $(FLOW_SCRIPTS)
+	NETLIST_FAULT=1 $(LAYOUT) scripts/placed_netlist.tcl 2>&1 | tee $(BUILD_DIR)/place_fault_netlist.log
+
+equivalence-placed: $(BUILD_DIR)/place.v $(BUILD_DIR)/synth.v
+	$(EQUIVALENCE_PLACED) $(BUILD_DIR)/place.v 2>&1 | tee $(BUILD_DIR)/equivalence_placed.log
+
+equivalence-placed-test: $(BUILD_DIR)/place_fault.v $(BUILD_DIR)/synth.v
+	$(EQUIVALENCE_PLACED_TEST) $(BUILD_DIR)/place_fault.v 2>&1 | tee $(BUILD_DIR)/equivalence_placed_test.log
 
 # Everything from a clean checkout, the baseline and the ECO, both sign-off
 # runs, then the project's own checks. The scan and reset simulations are
