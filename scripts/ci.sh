@@ -1,6 +1,7 @@
 #!/bin/bash
 # Checks for every landing: function, flow through placement, the floorplan
-# targets, scan and reset simulations, equivalence and early sign-off.
+# targets, scan and reset simulations, equivalence of the synthesized and
+# placed netlists and early sign-off.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -18,8 +19,9 @@ make place check-floorplan check-floorplan-test check-eco-test
 # reset simulation, each with its broken-input test
 make scan-sim scan-sim-test reset-sim reset-sim-test
 
-# synthesized netlist against the RTL
-make equivalence
+# synthesized and placed netlists against the RTL, and a placed netlist
+# with one input moved to another flop, which must be refuted
+make equivalence equivalence-placed equivalence-placed-test
 
 # constraints and taps of the placed design, both modes, at both levels; the
 # ECO level reads the kit update's extraction rules
