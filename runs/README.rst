@@ -70,5 +70,8 @@ Records
   restitch had rewired a functional inverter, and the fix.
 * ``release_1_1.rst``: the job that led to release 1.1, with its targets
   before and after.
+* ``equivalence_placed.rst``: the netlist after detailed placement proved
+  against the RTL in CI, and its bad-input case with the restitch fault put
+  back in.
 * ``signoff.csv``: the figures of the latest recorded runs of both levels,
   written by the sign-off command.
