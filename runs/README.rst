@@ -10,8 +10,7 @@ blocks do not break. Area is standard cells (without fill) plus the 20,876 um2
 of macros. The sign-off run marked as failed met timing but failed the
 equivalence and gate simulation checks (``restitch_tail.rst``).
 
-=============================== ============ ============= ============ ====== ========= ===== =============
-Run                             Stage        core_clk WNS  fab_clk WNS  TNS    Hold      Overf DRC   Area (um2)
+=============================== ============ ============= ============ ====== ========= ===== ======Run                             Stage        core_clk WNS  fab_clk WNS  TNS    Hold      Overf DRC   Area (um2)
 =============================== ============ ============= ============ ====== ========= ===== =============
 first placement (128 contexts)  placement    +120.5 ps     +306.5 ps    0      n/a       n/a   n/a   30,113
 sized placement (96, gates)     placement    +98.8 ps      +302.5 ps    0      n/a       n/a   n/a   29,424
@@ -73,5 +72,8 @@ Records
 * ``eco2_fault_released.rst``: the release 1.2 bench's fault case (a fabric
   reset while credits hold back end markers) on the released RTL, which
   passes it.
+* ``equivalence_placed.rst``: the netlist after detailed placement proved
+  against the RTL in CI, and its bad-input case with the restitch fault put
+  back in.
 * ``signoff.csv``: the figures of the latest recorded runs of both levels,
   written by the sign-off command.

@@ -11,6 +11,8 @@ ECO_LAYOUT = BUILD_DIR=$(ECO_DIR) laypnr -no_init -no_splash -threads $(LAYOUT_T
 SIMULATE = poppy sim
 EQUIVALENCE = BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" \
   tools/equivalence.sh
+EQUIVALENCE_PLACED = $(EQUIVALENCE) placed
+EQUIVALENCE_PLACED_TEST = $(EQUIVALENCE) placed-fault
 
 # Synthesis and layout of another level: $(1) is its build folder, $(2) its
 # RTL files.
