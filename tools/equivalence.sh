@@ -63,7 +63,9 @@ fi
 
 # The stages that synthesis wrote guide the search. Without them the
 # placed netlist ran out of budget with no answer.
-cp -r "$build/synth_hints" "$work/in/hints"
+# An ECO's netlist keeps the released synthesis's nets, so HINTS_DIR can
+# name that synthesis's hints instead.
+cp -r "${HINTS_DIR:-$build/synth_hints}" "$work/in/hints"
 
 quoted=$(for lib in $libs; do printf "'%s', " "$lib"; done)
 cat > "$work/job.yaml" <<YAML

@@ -13,6 +13,8 @@ EQUIVALENCE = BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)"
   tools/equivalence.sh
 EQUIVALENCE_PLACED = $(EQUIVALENCE) placed
 EQUIVALENCE_PLACED_TEST = $(EQUIVALENCE) placed-fault
+# another level's final netlist: $(1) build folder, $(2) RTL files, $(3) hints
+equivalence_level = BUILD_DIR=$(1) THREADS=$(THREADS) RTL_FILES="$(2)" HINTS_DIR=$(3) tools/equivalence.sh placed
 
 # Synthesis and layout of another level: $(1) is its build folder, $(2) its
 # RTL files.
