@@ -96,7 +96,7 @@ lane's FIFO has room for it.
 
 The rule above holds for the levels ``edec`` and ``edec_eco`` (releases 1.0 and
 1.1). From release 1.2 (level ``edec_eco2``) a barrier no longer waits for ever
-on a malformed stream; the next subsection says how.
+on a malformed stream, as the next subsection describes.
 
 Barrier with an open group (release 1.2, ``edec_eco2``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -123,10 +123,17 @@ marker.
   it does on ``edec`` and ``edec_eco``.
 * A code-8 status word is judged by the error mask in force before the
   barrier's own configuration is taken, since the barrier waits for the cut
-  group's end marker and its status word leaves first.
+  group's end marker and the status word enters the status queue before it.
+* A fabric reset after the cut aborts the cut group like any other (code 7)
+  while the group still decodes. A cut group that has already stopped with
+  code 8 keeps that code.
 * A cut takes one entry of each cut lane's FIFO, which no group packet
   reserved, so ``bs_room`` is not changed by it. The cut waits at the head until
   every cut lane's FIFO has room for that entry.
+* After a fabric reset, a barrier also waits until every lane has ended the
+  groups that the reset aborted, including end markers that withheld credits
+  hold back. A group opened after the reset therefore never meets an end
+  marker or a flush from before it.
 
 Lane room
 ~~~~~~~~~

@@ -9,17 +9,15 @@
  
    typedef enum logic [3:0] {
      IDLE,
-@@ -241,15 +243,29 @@
+@@ -241,6 +243,16 @@
    // a token may need 46 bits, or whatever the group has left
    assign go = state == FETCH && (count_next >= 8'(HEAD_BITS) || last_next);
  
 +  // A cut entry is filled like a data word, which keeps the tag off the
 +  // window's select and off go. The cycle after, its 64 bits come off the
-+  // count again, before any token is checked against it.
-+  logic       cut_taken;
-+  logic [7:0] count_kept;
-+
-+  assign count_kept = decoding ? count_next : window_count;
++  // count again, before any token is checked against it. Outside decoding the
++  // count is not read again before the next group clears it.
++  logic cut_taken;
 +
 +  always_ff @(posedge gated_clk) begin
 +    cut_taken <= !reset && fill && fifo_tag == TAG_CUT;
@@ -28,22 +26,23 @@
    always_ff @(posedge gated_clk) begin
      if (reset || group_open) begin
        window_start <= '0;
-       window_count <= '0;
+@@ -248,11 +260,14 @@
        window_slot  <= 1'b0;
--    end else if (decoding) begin
--      window_start <= window_start + {1'b0, consumed};
+     end else if (decoding) begin
+       window_start <= window_start + {1'b0, consumed};
 -      window_count <= count_next;
--      window_slot  <= window_slot ^ fill;
-+    end else begin
-+      window_count <= count_kept - {1'b0, cut_taken, 6'd0};
-+      if (decoding) begin
-+        window_start <= window_start + {1'b0, consumed};
-+        window_slot  <= window_slot ^ fill;
-+      end
++      window_count <= count_next - {1'b0, cut_taken, 6'd0};
+       window_slot  <= window_slot ^ fill;
      end
    end
  
-@@ -601,6 +617,7 @@
++  // after a cut entry, nothing more is filled
++  cut_window : assert property (@(posedge gated_clk) disable iff (reset) cut_taken |-> last_loaded && !fill);
++
+   always_ff @(posedge gated_clk) begin
+     if (reset) begin
+       window_word <= '0;
+@@ -601,6 +616,7 @@
    logic [2:0] end_code;
    logic [1:0] flush_wait;
    logic       marker_push;
@@ -51,7 +50,7 @@
  
    assign marker_push = state == MARK && !copy_busy && !queue_valid[QUEUE_DEPTH-1] && !status_valid;
  
-@@ -611,6 +628,7 @@
+@@ -611,6 +627,7 @@
        flush_wait    <= '0;
        end_code      <= END_NORMAL;
        last_loaded   <= 1'b0;
@@ -59,7 +58,7 @@
        distance_next <= 1'b0;
        consumed      <= '0;
        cluster_last  <= '0;
-@@ -621,9 +639,12 @@
+@@ -621,9 +638,12 @@
      end else begin
        group_end <= 1'b0;
        consumed  <= '0;
@@ -73,7 +72,7 @@
  
        case (state)
          IDLE: begin
-@@ -632,6 +653,7 @@
+@@ -632,6 +652,7 @@
              end_code      <= abort ? END_ABORTED : END_NORMAL;
              flushing      <= abort;
              last_loaded   <= abort;
@@ -81,7 +80,7 @@
              distance_next <= 1'b0;
              if (abort || fifo_data[63:32] == 32'd0) begin
                state <= MARK;
-@@ -666,7 +688,7 @@
+@@ -666,7 +687,7 @@
  
          VALUE: begin
            if (token_underrun) begin
@@ -90,7 +89,7 @@
              state    <= MARK;
            end else if (token_overflow) begin
              end_code <= END_OVERFLOW;
-@@ -718,6 +740,7 @@
+@@ -718,6 +739,7 @@
            if (group_open) begin
              end_code    <= END_ABORTED;
              last_loaded <= 1'b1;
@@ -98,7 +97,7 @@
              state       <= MARK;
            end else if (!fifo_valid && flush_wait == 2'd0) begin
              flushing <= 1'b0;
-@@ -763,7 +786,7 @@
+@@ -763,7 +785,7 @@
      end
    end
  
@@ -132,26 +131,38 @@
      .refund_lane   (refund_lane),
 --- a/rtl/edec_packet_parse.sv
 +++ b/rtl/edec_packet_parse.sv
-@@ -94,6 +94,14 @@
+@@ -94,6 +94,26 @@
      end
    end
  
 +  // A barrier that finds groups open pushes a cut entry into each of their
-+  // lane FIFOs, all in one cycle, and then waits for their end markers.
++  // lane FIFOs, all in one cycle, and then waits for their end markers. The
++  // push comes a cycle after the barrier is seen, from a register, which keeps
++  // the head's decode off the FIFO write enables. Nothing else is pushed in
++  // between, and the FIFOs can only drain.
 +  logic barrier_at_head;
++  logic cut_ready;
 +  logic cut;
 +
 +  assign barrier_at_head = state == PARSE_HEADER && head_valid && head_header && (is_config || is_table);
-+  assign cut             = barrier_at_head && open != '0 && (open & fifo_full) == '0;
++  assign cut_ready       = barrier_at_head && open != '0 && (open & fifo_full) == '0;
++
++  always_ff @(posedge clk) begin
++    if (stop) begin
++      cut <= 1'b0;
++    end else begin
++      cut <= cut_ready && !cut;
++    end
++  end
 +
    // group checks
    logic built;
    logic tables_ok;
-@@ -201,11 +209,14 @@
+@@ -201,11 +221,14 @@
      if (payload_group) begin
        push[group_lane] = 1'b1;
      end
-+    if (cut) begin
++    if (cut && !stop) begin
 +      push = open;
 +    end
    end
@@ -163,7 +174,28 @@
      end else if (final_word && group_last) begin
        push_entry = {edec_pkg::TAG_LAST, head_data};
      end else begin
-@@ -234,6 +245,8 @@
+@@ -213,7 +236,10 @@
+     end
+   end
+ 
+-  // open groups and groups still to end, forgotten on a fabric reset
++  // Open groups are forgotten on a fabric reset, but groups still to end are
++  // not: every group pushed ends with one marker, aborted or not, and one that
++  // withheld credits hold back must not be counted against a group opened
++  // after the reset, so barriers wait for it.
+   for (genvar n = 0; n < 4; n++) begin : g_group
+     logic opened;
+     logic ended;
+@@ -222,7 +248,7 @@
+     assign ended  = group_end[n] && outstanding[n] != '0;
+ 
+     always_ff @(posedge clk) begin
+-      if (stop) begin
++      if (reset) begin
+         outstanding[n] <= '0;
+       end else begin
+         outstanding[n] <= outstanding[n] + {2'd0, opened} - {2'd0, ended};
+@@ -234,6 +260,8 @@
          open[n] <= 1'b0;
        end else if (take_group && lane == 2'(n)) begin
          open[n] <= !last;
@@ -182,28 +214,52 @@
    input  logic [3:0][3:0]     fifo_count,
    input  logic                refund_valid,
    input  logic [1:0]          refund_lane,
-@@ -44,7 +45,9 @@
+@@ -44,7 +45,11 @@
    // core side: entries freed by pops and refused packets
    // A Gray counter may step by one a cycle only, so frees wait in a pending
    // count. Entries left in a FIFO when the fabric end cleared its
 -  // reservations are stale: their pops are not counted again.
 +  // reservations are stale: their pops are not counted again. A cut entry was
 +  // never reserved, so its pop frees nothing, though a stale one still counts
-+  // down.
++  // down. Its pop is counted like any other and the freed count holds over
++  // the next step, because pop arrives late from the lane and the pending
++  // count's adder is on that path.
    logic [3:0][4:0] pending;
    logic [3:0][3:0] stale;
    count_t [3:0]    freed;
-@@ -74,6 +77,10 @@
+@@ -67,15 +72,29 @@
+       end
+     end
+ 
++    logic cut_owed;
++
++    always_ff @(posedge core_clk) begin
++      if (core_clear) begin
++        cut_owed <= 1'b0;
++      end else if (counted_pop && pop_cut[lane]) begin
++        cut_owed <= 1'b1;
++      end else if (step) begin
++        cut_owed <= 1'b0;
++      end
++    end
++
+     always_ff @(posedge core_clk) begin
+       if (core_clear) begin
+         pending[lane]    <= '0;
+         freed[lane]      <= '0;
          freed_gray[lane] <= '0;
        end else begin
-         pending[lane]    <= pending[lane] + {4'd0, counted_pop} + {2'd0, refund} - {4'd0, step};
-+        // pop arrives late from the lane, so it only selects
-+        if (counted_pop && pop_cut[lane]) begin
-+          pending[lane] <= pending[lane] + {2'd0, refund} - {4'd0, step};
+-        pending[lane]    <= pending[lane] + {4'd0, counted_pop} + {2'd0, refund} - {4'd0, step};
+-        freed[lane]      <= freed[lane] + count_t'(step);
+-        freed_gray[lane] <= to_gray(freed[lane] + count_t'(step));
++        pending[lane] <= pending[lane] + {4'd0, counted_pop} + {2'd0, refund} - {4'd0, step};
++        if (!cut_owed) begin
++          freed[lane]      <= freed[lane] + count_t'(step);
++          freed_gray[lane] <= to_gray(freed[lane] + count_t'(step));
 +        end
-         freed[lane]      <= freed[lane] + count_t'(step);
-         freed_gray[lane] <= to_gray(freed[lane] + count_t'(step));
        end
+     end
+   end
 --- a/rtl/edec_pkg.sv
 +++ b/rtl/edec_pkg.sv
 @@ -9,6 +9,7 @@
