@@ -35,3 +35,42 @@ $(ECO2_VIEW_DIR)/edec_%.lib: $(ECO2_DIR)/final.odb flow/views.tcl $(FLOW_SCRIPTS
 
 $(ECO2_VIEW_DIR)/edec.lef: $(ECO2_DIR)/final.odb flow/abstract.tcl $(FLOW_SCRIPTS)
 	$(call layout_level,$(ECO2_DIR)) flow/abstract.tcl 2>&1 | tee $(ECO2_DIR)/abstract.log
+
+# The ECO's final netlist against the patched RTL, with scan_en at 0 and the
+# scan outputs off both. The netlist keeps the released synthesis's nets, so
+# that synthesis's hints guide the search.
+.PHONY: equivalence-eco2
+equivalence-eco2: $(ECO2_DIR)/final.odb $(BUILD_DIR)/synth.v $(ECO2_SOURCES)/applied
+	$(call equivalence_level,$(ECO2_DIR),$(ECO2_RTL_FILES),$(BUILD_DIR)/synth_hints) $(ECO2_DIR)/final_sim.v \
+	  2>&1 | tee $(ECO2_DIR)/equivalence.log
+
+# Each lane's token loop legs at SS and the scan links' hold at FF, on the
+# kit update's database and on the ECO's, both at the updated RC.
+ECO2_LOOPS_DIR := $(ECO2_DIR)/eco2_loops
+
+.PHONY: eco2-loops
+eco2-loops: $(ECO_DIR)/final.odb $(ECO_VIEW_DIR)/edec_slow.lib $(ECO_VIEW_DIR)/edec_fast.lib \
+  $(ECO2_DIR)/final.odb $(ECO2_VIEW_DIR)/edec_slow.lib $(ECO2_VIEW_DIR)/edec_fast.lib \
+  $(KIT_UPDATE_DIR)/setRC.tcl scripts/eco_loops.tcl
+	mkdir -p $(ECO2_LOOPS_DIR)/before $(ECO2_LOOPS_DIR)/after
+	rm -f $(ECO2_LOOPS_DIR)/*/*.txt
+	for check in setup hold; do \
+	  corner=$$(if [ $$check = setup ]; then echo slow; else echo fast; fi); \
+	  LOOP_CHECK=$$check LOOP_RC=new LOOP_OUT=$(ECO2_LOOPS_DIR)/before LOOP_KIT=$(KIT_UPDATE_DIR) LOOP_BEFORE= \
+	    LOOP_DATABASE=$(ECO_DIR)/final.odb LOOP_SPEF=$(ECO_VIEW_DIR)/edec_$$corner.spef \
+	    $(call layout_level,$(ECO2_LOOPS_DIR)) scripts/eco_loops.tcl 2>&1 | tee $(ECO2_LOOPS_DIR)/before_$$check.log; \
+	  LOOP_CHECK=$$check LOOP_RC=new LOOP_OUT=$(ECO2_LOOPS_DIR)/after LOOP_KIT=$(KIT_UPDATE_DIR) \
+	    LOOP_DATABASE=$(ECO2_DIR)/final.odb LOOP_SPEF=$(ECO2_VIEW_DIR)/edec_$$corner.spef \
+	    LOOP_BEFORE=$(ECO2_LOOPS_DIR)/before/new_$$check.txt \
+	    $(call layout_level,$(ECO2_LOOPS_DIR)) scripts/eco_loops.tcl 2>&1 | tee $(ECO2_LOOPS_DIR)/after_$$check.log; \
+	done
+
+# The ECO check against the kit update's final database at the functional
+# ECO's allowance of 1 %, and its bad-input test at that allowance.
+.PHONY: check-eco2 check-eco2-test
+check-eco2: $(ECO2_DIR)/final.odb
+	python3 scripts/check_eco.py --baseline $(ECO_DIR)/final.def --eco $(ECO2_DIR)/final.def --limit 1 \
+	  --list $(ECO2_DIR)/eco_check_changes.txt
+
+check-eco2-test: $(ECO_DIR)/final.odb
+	scripts/test_check_eco.sh $(ECO_DIR)/final.def $(ECO2_DIR)/check_eco_test 1

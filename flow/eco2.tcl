@@ -406,26 +406,100 @@ legalize_new_cells
 # their cones take buffers and sizes.
 # Start cells keep their size and place: the repair buffers and sizes only
 # the patch's own cells and the buffers it adds.
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]]} {
-    $inst setDoNotTouch 1
+proc repair_changes {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[dict exists $::start_cells [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
   }
+  report_slack_by_clock
+  repair_design
+  repair_timing -setup -setup_margin 5 -skip_remap -skip_cell_moves \
+    -skip_gate_cloning -skip_last_gasp -skip_placing_again
+  repair_timing -hold -hold_margin 5 -hold_missed_only -skip_cell_moves
+  report_slack_by_clock
+  if {[llength [banned_instances]] > 0} {
+    stop_flow "the repair used withdrawn cells"
+  }
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  legalize_new_cells
 }
-report_slack_by_clock
-set eco_setup_margin 5
-set eco_hold_margin 5
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_remap -skip_cell_moves \
-  -skip_gate_cloning -skip_last_gasp -skip_placing_again
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
-report_slack_by_clock
-if {[llength [banned_instances]] > 0} {
-  stop_flow "the repair used withdrawn cells"
+
+# Nets whose pins changed since a snapshot, and those of cells placed anew,
+# lose their wires, so that the router draws them again from the
+# incremental global routes.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]]
+  }
+  return $pins
 }
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
+proc inst_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
 }
-legalize_new_cells
+proc reroute_changes {before_nets before_places} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [is_fill_or_tap [$inst getMaster]]} continue
+    set name [$inst getName]
+    set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before_places $name] && [dict get $before_places $name] eq $place} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name pins} [net_pins] {
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins} {
+      dict set touched $name [$block findNet $name]
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "nets with wires removed: [dict size $touched]"
+  connect_supplies
+  global_route -end_incremental
+  set report [file join $::build_dir eco_route_drc.rpt]
+  detailed_route -output_drc $report -verbose 1
+  set handle [open $report]
+  set violations [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  return [list [dict keys $touched] $violations]
+}
+
+repair_changes
+lassign [reroute_changes $start_nets $start_cells] rerouted violations
+
+# A second round on the routed changes, whose extracted wires show what the
+# placement estimates missed.
+extract_and_read eco2_routed
+set setup_slack [sta::worst_slack_cmd max]
+set slew_misses [sta::max_slew_violation_count]
+puts "after the first route: setup [format %.1f [expr {$setup_slack * 1e12}]] ps, slew misses $slew_misses"
+if {$setup_slack < 0 || $slew_misses > 0} {
+  set before_nets [net_pins]
+  set before_places [inst_places]
+  global_route -start_incremental
+  repair_changes
+  lassign [reroute_changes $before_nets $before_places] second_rerouted violations
+  set rerouted [lsort -unique [concat $rerouted $second_rerouted]]
+}
 
 # changed cells against the start
 set added {}
@@ -476,42 +550,6 @@ foreach inst $added {
   }
 }
 
-# Nets whose pins changed, moved or were resized lose their wires, so that
-# the router draws them again from the incremental global routes.
-set touched {}
-foreach inst [concat $added $resized $moved] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set pins [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]]
-  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne $pins} {
-    dict set touched $name $net
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "nets with wires removed: [dict size $touched]"
-
-connect_supplies
-global_route -end_incremental
-
-set violation_report [file join $build_dir eco_route_drc.rpt]
-detailed_route -output_drc $violation_report -verbose 1
-set handle [open $violation_report]
-set violations [regexp -all -line {^\s*violation type} [read $handle]]
-close $handle
-
 filler_placement $fill_cells
 connect_supplies
 check_placement -verbose
@@ -554,7 +592,7 @@ report_check_types -max_slew -violators
 write_figures eco2 [list \
   "banned cells" [llength [banned_instances]] \
   "router violations" $violations \
-  "nets rerouted" [dict size $touched] \
+  "nets rerouted" [llength $rerouted] \
   "start cells" $start_total \
   "patch cells" [llength $patch_cells] \
   "patch registers" [llength $new_registers] \

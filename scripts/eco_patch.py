@@ -392,6 +392,8 @@ def main():
                         help="fresh patterns on which the patched netlist must equal the target at every pin")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tries", type=int, default=6)
+    parser.add_argument("--rectify", type=int, default=1,
+                        help="1: try a single gate on the routed sink's own net before copying a cone")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--ignore-port", nargs="*", default=["scan_out*"],
                         help="outputs that the synthesized netlist leaves tied, such as the scan outputs")
@@ -544,11 +546,136 @@ def main():
                                    "pins": {key: value for key, value in connections.items() if value is not None}})
             return output
 
+        def gate(unit, master, pins):
+            cell_name = fresh_cell(unit)
+            output = fresh_net(unit)
+            connections = dict(pins)
+            connections["Y"] = output
+            patch["cells"].append({"name": cell_name, "master": master, "pins": connections})
+            return output
+
+        inverted = {}
+
+        def invert(net, unit):
+            if net not in inverted:
+                inverted[net] = gate(unit, "INVx1_ASAP7_75t_L", {"A": net})
+            return inverted[net]
+
+        def cone_cost(net, seen):
+            """Cells that copying the target net would add, roughly."""
+            if net in seen or net.startswith("const") or net in copies:
+                return 0
+            seen.add(net)
+            value = new.get(net)
+            if value not in (0, mask) and value in by_value:
+                return 0
+            driver = new.driver.get(net)
+            if driver is None:
+                return 0
+            instance, _ = driver
+            master, pins = target.instances[instance]
+            if cells[master]["sequential"]:
+                return 0
+            total = 1
+            for other_pin, other_net in pins.items():
+                if cells[master]["pins"][other_pin]["direction"] != "output":
+                    total += cone_cost(other_net, seen)
+                    if total > 64:
+                        return total
+            return total
+
+        def candidates(net, depth):
+            """Target nets in the cone behind a net, nearest first."""
+            found = []
+            frontier = [net]
+            seen = {net}
+            for _ in range(depth):
+                following = []
+                for item in frontier:
+                    driver = new.driver.get(item)
+                    if driver is None:
+                        continue
+                    master, pins = target.instances[driver[0]]
+                    if cells[master]["sequential"]:
+                        continue
+                    for other_pin, other_net in pins.items():
+                        if cells[master]["pins"][other_pin]["direction"] == "output" or other_net in seen:
+                            continue
+                        seen.add(other_net)
+                        following.append(other_net)
+                        found.append(other_net)
+                frontier = following
+            return found
+
+        def rectify(key, unit):
+            """One gate between the routed sink's own net and a side signal,
+            where that rebuilds the target's function: AND, OR, XOR or a hold
+            mux. Returns None when no side signal of small cost fits."""
+            kind, name, pin = key
+            target_value = new.get(new_sinks[key])
+            old_net = old_sinks[key]
+            old_value = old.get(old_net)
+            care = mask
+            if kind == "register":
+                care = enable_value(new_gates.get(name, []), new, target, mask)
+            state = None
+            if kind == "register" and ("register", name) in drawn:
+                state = drawn[("register", name)]
+            best = None
+            for side in candidates(new_sinks[key], 4):
+                value = new.get(side)
+                if value in (0, mask):
+                    continue
+                cost = cone_cost(side, set())
+                if best is not None and cost >= best[0]:
+                    continue
+                for negated, side_value in ((False, value), (True, mask ^ value)):
+                    forms = [("and", old_value & side_value), ("or", old_value | side_value),
+                             ("xor", old_value ^ side_value)]
+                    if state is not None:
+                        forms.append(("hold", (side_value & state) | (~side_value & old_value & mask)))
+                    for form, result in forms:
+                        if (result ^ target_value) & care == 0:
+                            extra = {"and": 1, "or": 1, "xor": 1, "hold": 3}[form] + int(negated)
+                            if best is None or cost + extra < best[0]:
+                                best = (cost + extra, side, negated, form)
+            if best is None or best[0] >= cone_cost(new_sinks[key], set()):
+                return None
+            _, side, negated, form = best
+            side_net = copy(side, unit)
+            if negated:
+                side_net = invert(side_net, unit)
+            if form == "and":
+                return gate(unit, "AND2x2_ASAP7_75t_L", {"A": old_net, "B": side_net})
+            if form == "or":
+                return gate(unit, "OR2x2_ASAP7_75t_L", {"A": old_net, "B": side_net})
+            if form == "xor":
+                return gate(unit, "XOR2xp5_ASAP7_75t_L", {"A": old_net, "B": side_net})
+            register_net = routed_outputs[name]
+            if register_net[1] == "QN":
+                state_net = invert(register_net[0], unit)
+            else:
+                state_net = register_net[0]
+            return gate(unit, "AO22x1_ASAP7_75t_L", {"A1": side_net, "A2": state_net,
+                                                      "B1": invert(side_net, unit), "B2": old_net})
+
+        routed_outputs = {}
+        for instance, (master, pins) in routed.instances.items():
+            if cells[master]["sequential"] and not master.startswith("ICG"):
+                for output_pin in ("QN", "Q"):
+                    if output_pin in pins:
+                        routed_outputs[register_name(instance)] = (pins[output_pin], output_pin)
+                        break
+
         for key in changed:
             kind, name, pin = key
             unit = unit_of(name)
             net = new_sinks[key]
-            source = copy(net, unit)
+            source = None
+            if arguments.rectify and kind in ("register", "gate"):
+                source = rectify(key, unit)
+            if source is None:
+                source = copy(net, unit)
             patch["changed"].append({"kind": kind, "name": name, "pin": pin, "net": source})
         for key in added:
             kind, name, pin = key
