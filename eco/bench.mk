@@ -18,7 +18,11 @@ else \
 fi
 endef
 
-.PHONY: eco2-cut-cases eco2-fault-released eco2-fault-released-sim eco2-fault-test eco2-fault-sweep
+.PHONY: eco2-cut-cases eco2-fault-released eco2-fault-released-sim eco2-fault-test eco2-fault-sweep \
+  eco2-cut eco2-cut-sim eco2-cut-released
+
+ECO2_PATCHED_DIR := build/eco2/patched
+ECO2_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
 # The cases' packets and tokens come from the model of the release 1.2 sources.
 eco2-cut-cases: eco2-sources
@@ -66,3 +70,41 @@ eco2-fault-sweep: $(ECO2_RELEASED_DIR)/obj/bench
 	done; done; done
 	echo "fault case sweep: $$(grep -c 'BENCH PASS' $(ECO2_RELEASED_DIR)/sweep.txt) of $$(wc -l < $(ECO2_RELEASED_DIR)/sweep.txt) runs pass"
 	! grep -v 'BENCH PASS' $(ECO2_RELEASED_DIR)/sweep.txt
+
+# Each cut case on the released RTL, where a barrier waits for ever on an
+# open group: every case must fail at a wait behind such a barrier, which
+# its message names.
+ECO2_CUT_CASES := middle count lanes earlier rest mask room fabric core disable full
+
+eco2-cut-released: $(ECO2_RELEASED_DIR)/obj/bench
+	rm -f $(ECO2_RELEASED_DIR)/cut.txt
+	for case in $(ECO2_CUT_CASES); do \
+	  $< +verilator+seed+1 $(call ECO2_CUT_ARGS,$$case) > $(ECO2_RELEASED_DIR)/cut_$$case.log 2>&1 || true; \
+	  echo "$$case: $$(grep -m1 'BENCH' $(ECO2_RELEASED_DIR)/cut_$$case.log || echo 'no verdict')" >> $(ECO2_RELEASED_DIR)/cut.txt; \
+	done
+	cat $(ECO2_RELEASED_DIR)/cut.txt
+	echo "cut cases on the released RTL: $$(grep -cE 'BENCH FAIL .*reached the input at cycle [0-9]+ with' $(ECO2_RELEASED_DIR)/cut.txt) of $(words $(ECO2_CUT_CASES)) fail behind a barrier that found groups open"
+	! grep -vE 'BENCH FAIL .*reached the input at cycle [0-9]+ with' $(ECO2_RELEASED_DIR)/cut.txt
+
+# The cut run on the patched RTL, as the sign-off bench runs it, in Verilator
+# and in the simulator.
+$(ECO2_PATCHED_DIR)/obj/bench: $(ECO2_SOURCES)/applied $(ECO2_BENCH_MODELS) eco/bench.mk
+	rm -rf $(ECO2_PATCHED_DIR)/obj
+	mkdir -p $(ECO2_PATCHED_DIR)
+	verilator $(ECO2_VERILATOR_FLAGS) --top-module edec_tb --Mdir $(ECO2_PATCHED_DIR)/obj -o bench \
+	  $(ECO2_BENCH_MODELS) $(ECO2_RTL_FILES) $(ECO2_CUT_BENCH) > $(ECO2_PATCHED_DIR)/build.log 2>&1 \
+	  || { tail -20 $(ECO2_PATCHED_DIR)/build.log; exit 1; }
+
+eco2-cut: $(ECO2_PATCHED_DIR)/obj/bench
+	/usr/bin/time -f '%e s' -o $(ECO2_PATCHED_DIR)/cut.time $< +verilator+seed+1 +test=cut +seed=1 +period_ns=1.111 \
+	  > $(ECO2_PATCHED_DIR)/cut.log 2>&1 || true
+	grep -E 'case [a-z]+ (passes|fails)|cases pass|BENCH' $(ECO2_PATCHED_DIR)/cut.log || true
+	echo "run time $$(cat $(ECO2_PATCHED_DIR)/cut.time)"
+	@$(call eco2_verdict,$(ECO2_PATCHED_DIR)/cut.log,cut run on the patched RTL in Verilator)
+
+eco2-cut-sim: $(ECO2_SOURCES)/applied
+	mkdir -p $(ECO2_PATCHED_DIR)
+	$(SIMULATE_TOP) edec_tb $(ECO2_BENCH_MODELS) $(ECO2_RTL_FILES) $(ECO2_CUT_BENCH) +test=cut +seed=1 \
+	  > $(ECO2_PATCHED_DIR)/cut_sim.log 2>&1 || true
+	grep -E 'case [a-z]+ (passes|fails)|cases pass|BENCH' $(ECO2_PATCHED_DIR)/cut_sim.log || true
+	@$(call eco2_verdict,$(ECO2_PATCHED_DIR)/cut_sim.log,cut run on the patched RTL in the simulator)

@@ -12,12 +12,17 @@ mkdir -p "$work"
 bench="edec_tb_cut_cases.sv edec_tb_dma.sv edec_tb_receiver.sv edec_tb_cut.sv edec_tb.sv"
 status=0
 
-# copy of the bench in work/NAME, for the edits of one variant
+# copy of the bench in work/NAME, for the edits of one variant, with the
+# case data of the given generator options
 copy() {
-  mkdir -p "$work/$1"
+  local name=$1
+  shift
+  mkdir -p "$work/$name"
   for file in $bench; do
-    cp "$sources/tb/$file" "$work/$1/"
+    cp "$sources/tb/$file" "$work/$name/"
   done
+  python3 eco/gen_cut_cases.py --model "$sources/model" "$@" \
+    --out "$work/$name/edec_tb_cut_cases.sv" > /dev/null || exit 1
 }
 
 # one edit of a file, which must match exactly once
@@ -80,7 +85,8 @@ import sys
 
 path = sys.argv[1]
 text = open(path).read()
-tokens = list(re.finditer(r"44'h([0-9a-f]{11})", text))
+start = text.index("FaultTokens")
+tokens = list(re.compile(r"44'h([0-9a-f]{11})").finditer(text, start))
 # part 1, stream 1, value tokens: the 200th
 chosen = [match for match in tokens if int(match[1], 16) >> 40 == 0b0101
           and (int(match[1], 16) >> 32) & 0xFF < 254][199]
@@ -100,13 +106,12 @@ copy held
 expect_fail held "holds no end marker before the fabric reset" +reset_wait=400
 
 # lane 2's last group sent ahead of the second table
-copy barrier
-python3 eco/gen_cut_cases.py --model "$sources/model" --early-group --out "$work/barrier/edec_tb_cut_cases.sv" > /dev/null
+copy barrier --early-group
 expect_fail barrier "stream 2 group behind the barrier of 100 values sent its first value .* so the second table was taken early"
 
 # room judged after packets of 1 word, which can leave 3 entries or fewer reserved
 copy room
-edit "$work/room/edec_tb_cut.sv" "edec_tb.bs_data[19:8] == 12'd4" "edec_tb.bs_data[19:8] == 12'd1"
+edit "$work/room/edec_tb_cut.sv" "if (length + int'(header[6]) >= 4) begin" "if (length + int'(header[6]) >= 1) begin"
 expect_fail room "bs_room [01]+ in the cycle after a group packet of 1 words"
 
 # code 6 expected where code 7 is due
