@@ -17,6 +17,13 @@ parser.add_argument("--out", default=OUTPUT)
 parser.add_argument("--early-group", action="store_true",
                     help="bad input for the bench's own test: in the fault case, lane 2's last group goes "
                          "ahead of the second table")
+parser.add_argument("--late-start", action="store_true",
+                    help="for the bench's own test: the fault case of release 1.1's bench, whose old groups "
+                         "of 4 words keep the FIFOs of lanes 0 and 1 busy, so the new groups reach the FIFOs "
+                         "only after the old end markers")
+parser.add_argument("--config-ahead", action="store_true",
+                    help="bad input for the bench's own test: in the fault case, the configuration packet goes "
+                         "ahead of lane 0's new group")
 arguments = parser.parse_args()
 sys.path.insert(0, os.path.abspath(arguments.model))
 
@@ -203,6 +210,12 @@ def fault_tables():
         ClusterSpec(Config(5, 1, 1), "simple", 40, symbols=[33, 2]),
     ], [2, 1, 0, 0, 1, 2, 1])
     return before, after, barrier
+
+
+def quick_table():
+    """Two simple codes, which build in about 150 cycles."""
+    return TableSpec([ClusterSpec(Config(4), "simple", 16, symbols=[9, 1, 4, 12], tree_select=1),
+                      ClusterSpec(Config(2, 1, 0), "simple", 12, symbols=[0, 3, 7])], [1, 0, 0, 1, 1, 0])
 
 
 def lz77_table():
@@ -483,23 +496,37 @@ def case_fault():
     case = CutCase("fault")
     rng = random.Random(12)
     before, after, barrier = fault_tables()
+    old_words = 2
+    if not arguments.late_start:
+        after = quick_table()
+    else:
+        old_words = 4
 
     # Lanes 0 and 1 stall mid-group, lane 2 has sent all 8 values and holds
     # the end marker, lane 3 has decoded all 16 values with 8 of them sent.
+    # With groups of 2 words on lanes 0 and 1 every FIFO is empty at the
+    # fabric reset, so the table behind it builds while the end markers are
+    # still held, and lane 0's new group reaches its FIFO before they leave.
     first = case.part()
     first.send([SETUP])
     first.send(table_packet(before))
     first.group(2, fill(GroupEncoder(before, 1), rng, 8))
     first.group(3, fill(GroupEncoder(before, 2), rng, 16))
-    first.group(0, group_within(before, rng, 3, 4 * 64))
-    first.group(1, group_within(before, rng, 0, 4 * 64))
+    first.group(0, group_within(before, rng, 3, old_words * 64))
+    first.group(1, group_within(before, rng, 0, old_words * 64))
     case.reset("fabric")
 
-    # after the fabric reset: a new table and new groups, then a barrier and
-    # one more group a lane, each opening with a packet of 4 words
+    # After the fabric reset: a new table, lane 0's new group with a
+    # configuration packet right behind it, the other new groups, then a
+    # barrier and one more group a lane, each opening with a packet of 4 words.
     second = case.part()
     second.send(table_packet(after))
-    for lane in (0, 2, 3):
+    if arguments.config_ahead:
+        second.send([SETUP])
+    second.group(0, fill(GroupEncoder(after, 0), rng, 60))
+    if not arguments.config_ahead:
+        second.send([SETUP])
+    for lane in (2, 3):
         second.group(lane, fill(GroupEncoder(after, lane), rng, 60))
     second.group(1, fill(GroupEncoder(after, 0), rng, 600))
     if arguments.early_group:

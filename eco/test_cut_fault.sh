@@ -1,6 +1,9 @@
 #!/bin/bash
 # Bad-input test of the cut run's fault case: the clean bench passes, and
-# each broken copy of the bench fails with its own message
+# each broken copy of the bench fails with its own message. Every copy runs
+# the case with release 1.1's timing (--late-start), which the released RTL
+# gets through; the case as it stands fails there on lane 0's new group,
+# before most of these checks are reached.
 # usage: SIMULATE="..." RTL_FILES="..." test_cut_fault.sh ECO2_SOURCES WORK
 set -uo pipefail
 
@@ -21,7 +24,7 @@ copy() {
   for file in $bench; do
     cp "$sources/tb/$file" "$work/$name/"
   done
-  python3 eco/gen_cut_cases.py --model "$sources/model" "$@" \
+  python3 eco/gen_cut_cases.py --model "$sources/model" --late-start "$@" \
     --out "$work/$name/edec_tb_cut_cases.sv" > /dev/null || exit 1
 }
 
@@ -123,6 +126,10 @@ expect_fail status "0 status words 00000006, but stream 0's old group ended abor
 copy timeout
 edit "$work/timeout/edec_tb_cut.sv" "wait_streams(n, 3, 8000," "wait_streams(n, 3, 100,"
 expect_fail timeout "part 1: stream 0 ended [0-2] of 3 groups in 100 cycles"
+
+# the configuration packet sent ahead of lane 0's new group
+copy config --config-ahead
+expect_fail config "stream [1-3] new group of [0-9]+ values sent its first value at cycle [0-9]+, before lane 0's new group, .* so the configuration packet behind that group was taken early"
 
 [ $status -eq 0 ] && echo "CUT FAULT CASE TEST PASSED"
 exit $status

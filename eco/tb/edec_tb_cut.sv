@@ -1102,9 +1102,10 @@ module edec_tb_cut;
   // Every receiver holds its credits, so each stream stops at 8 tokens.
   // Lanes 0 and 1 stall in groups of 104 values, lane 2 has sent all 8
   // values of its group and lane 3 8 of 16. After the fabric reset a new
-  // table and a new group on each lane go in before the credits come back,
-  // then a second table, which must wait for all new groups to end, and one
-  // more group on each lane.
+  // table and lane 0's new group go in before the credits come back, with a
+  // configuration packet behind that group, which must wait for its end
+  // marker, then the other new groups, a second table, which must wait for
+  // all new groups to end, and one more group on each lane.
   task automatic run_fault();
     bit aborted;
     bit sent;
@@ -1274,6 +1275,15 @@ module edec_tb_cut;
                n, start_taken(headers_at_reset, n), started_cycle[n][1], started_cycle[n][1] - last_old_marker());
     end
     summary();
+
+    // Lane 0's new group went in while its old end marker was held, so the
+    // configuration packet behind it must count that group as open.
+    for (int n = 1; n < 4; n++) begin
+      if (started_cycle[n][1] <= ended_cycle[0][1]) begin
+        fail($sformatf("%s sent its first value at cycle %0d, before lane 0's new group, which the input took while the old end markers were held, ended at cycle %0d, so the configuration packet behind that group was taken early",
+                       group_text(n, 1), started_cycle[n][1], ended_cycle[0][1]));
+      end
+    end
     end_case();
   endtask
 
@@ -1310,8 +1320,9 @@ module edec_tb_cut;
     return last;
   endfunction
 
-  // Cases are loaded from this one call of begin_case, because Verilator
-  // copies a task's body, with its unrolled loops, into every call site.
+  // The fault case runs last, since it fails on both RTL levels. Cases are
+  // loaded from this one call of begin_case, because Verilator copies a
+  // task's body, with its unrolled loops, into every call site.
   task automatic run();
     string name;
     string names [$];
