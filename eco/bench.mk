@@ -19,7 +19,7 @@ fi
 endef
 
 .PHONY: eco2-cut-cases eco2-fault-released eco2-fault-released-sim eco2-fault-test eco2-fault-sweep \
-  eco2-cut eco2-cut-sim eco2-cut-released
+  eco2-cut eco2-cut-sim eco2-cut-released eco2-cut-test
 
 ECO2_PATCHED_DIR := build/eco2/patched
 ECO2_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
@@ -108,3 +108,9 @@ eco2-cut-sim: $(ECO2_SOURCES)/applied
 	  > $(ECO2_PATCHED_DIR)/cut_sim.log 2>&1 || true
 	grep -E 'case [a-z]+ (passes|fails)|cases pass|BENCH' $(ECO2_PATCHED_DIR)/cut_sim.log || true
 	@$(call eco2_verdict,$(ECO2_PATCHED_DIR)/cut_sim.log,cut run on the patched RTL in the simulator)
+
+# Each check of the cut cases fails once on a broken copy of the bench or of
+# the patched RTL.
+eco2-cut-test: $(ECO2_SOURCES)/applied eco/test_cut_cases.sh
+	SIMULATE="$(SIMULATE_TOP)" RTL_FILES="$(ECO2_RTL_FILES)" eco/test_cut_cases.sh $(ECO2_SOURCES) build/eco2/cases_test \
+	  2>&1 | tee build/eco2/cases_test.log
