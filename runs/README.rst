@@ -73,5 +73,8 @@ Records
 * ``eco2_fault_released.rst``: the release 1.2 bench's fault case (a fabric
   reset while credits hold back end markers) on the released RTL, which
   passes it.
+* ``eco2_bench.rst``: the cut run's cases of release 1.2 on the patched and
+  released RTL, and the strengthened fault case, which both fail because a
+  group taken after a fabric reset is aborted while an old end marker is held.
 * ``signoff.csv``: the figures of the latest recorded runs of both levels,
   written by the sign-off command.
