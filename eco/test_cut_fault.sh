@@ -1,6 +1,9 @@
 #!/bin/bash
 # Bad-input test of the cut run's fault case: the clean bench passes, and
-# each broken copy of the bench fails with its own message
+# each broken copy of the bench fails with its own message. Every copy runs
+# the case with release 1.1's timing (--late-start), which the released RTL
+# gets through; the case as it stands fails there on lane 0's new group,
+# before most of these checks are reached.
 # usage: SIMULATE="..." RTL_FILES="..." test_cut_fault.sh ECO2_SOURCES WORK
 set -uo pipefail
 
@@ -12,12 +15,17 @@ mkdir -p "$work"
 bench="edec_tb_cut_cases.sv edec_tb_dma.sv edec_tb_receiver.sv edec_tb_cut.sv edec_tb.sv"
 status=0
 
-# copy of the bench in work/NAME, for the edits of one variant
+# copy of the bench in work/NAME, for the edits of one variant, with the
+# case data of the given generator options
 copy() {
-  mkdir -p "$work/$1"
+  local name=$1
+  shift
+  mkdir -p "$work/$name"
   for file in $bench; do
-    cp "$sources/tb/$file" "$work/$1/"
+    cp "$sources/tb/$file" "$work/$name/"
   done
+  python3 eco/gen_cut_cases.py --model "$sources/model" --late-start "$@" \
+    --out "$work/$name/edec_tb_cut_cases.sv" > /dev/null || exit 1
 }
 
 # one edit of a file, which must match exactly once
@@ -80,7 +88,8 @@ import sys
 
 path = sys.argv[1]
 text = open(path).read()
-tokens = list(re.finditer(r"44'h([0-9a-f]{11})", text))
+start = text.index("FaultTokens")
+tokens = list(re.compile(r"44'h([0-9a-f]{11})").finditer(text, start))
 # part 1, stream 1, value tokens: the 200th
 chosen = [match for match in tokens if int(match[1], 16) >> 40 == 0b0101
           and (int(match[1], 16) >> 32) & 0xFF < 254][199]
@@ -100,13 +109,12 @@ copy held
 expect_fail held "holds no end marker before the fabric reset" +reset_wait=400
 
 # lane 2's last group sent ahead of the second table
-copy barrier
-python3 eco/gen_cut_cases.py --model "$sources/model" --early-group --out "$work/barrier/edec_tb_cut_cases.sv" > /dev/null
+copy barrier --early-group
 expect_fail barrier "stream 2 group behind the barrier of 100 values sent its first value .* so the second table was taken early"
 
 # room judged after packets of 1 word, which can leave 3 entries or fewer reserved
 copy room
-edit "$work/room/edec_tb_cut.sv" "edec_tb.bs_data[19:8] == 12'd4" "edec_tb.bs_data[19:8] == 12'd1"
+edit "$work/room/edec_tb_cut.sv" "if (length + int'(header[6]) >= 4) begin" "if (length + int'(header[6]) >= 1) begin"
 expect_fail room "bs_room [01]+ in the cycle after a group packet of 1 words"
 
 # code 6 expected where code 7 is due
@@ -118,6 +126,10 @@ expect_fail status "0 status words 00000006, but stream 0's old group ended abor
 copy timeout
 edit "$work/timeout/edec_tb_cut.sv" "wait_streams(n, 3, 8000," "wait_streams(n, 3, 100,"
 expect_fail timeout "part 1: stream 0 ended [0-2] of 3 groups in 100 cycles"
+
+# the configuration packet sent ahead of lane 0's new group
+copy config --config-ahead
+expect_fail config "stream [1-3] new group of [0-9]+ values sent its first value at cycle [0-9]+, before lane 0's new group, .* so the configuration packet behind that group was taken early"
 
 [ $status -eq 0 ] && echo "CUT FAULT CASE TEST PASSED"
 exit $status

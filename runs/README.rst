@@ -75,5 +75,8 @@ Records
 * ``equivalence_placed.rst``: the netlist after detailed placement proved
   against the RTL in CI, and its bad-input case with the restitch fault put
   back in.
+* ``eco2_bench.rst``: the cut run's cases of release 1.2 on the patched and
+  released RTL, and the strengthened fault case, which both fail because a
+  group taken after a fabric reset is aborted while an old end marker is held.
 * ``signoff.csv``: the figures of the latest recorded runs of both levels,
   written by the sign-off command.
