@@ -159,8 +159,15 @@ Reset after last 8th token    0      1      2      3      5      8      13     2
 runs (of 6 each)              pass   pass   pass   pass   pass   pass   pass   fail   fail   pass   pass   pass
 ============================= ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
 
-We kept the check and left the RTL as it is. Since the fault case fails first,
-it runs last in the cut run, after the 11 cut cases.
+We kept the check. Since the fault case fails first, it runs last in the cut
+run, after the 11 cut cases.
+
+The finding is review row R3-1, and the second revision of the RTL patch fixes
+it in the parser: groups still to end survive a fabric reset in its count, so
+a barrier after the reset waits for their end markers, and no new group meets
+a late marker or the lane's flush. On that revision ``make eco2-cut`` passes
+all 12 cases, the fault case included, at core cycle 26,786 in 0.35 s. The
+released levels keep the fault (a listed miss of release 1.1).
 
 Results
 -------
@@ -232,10 +239,10 @@ Not covered
 -----------
 
 * Gate-level simulation, coverage and mutants of the level were not run.
-* The fault case's later checks (the configuration behind lane 0's group,
-  the table behind lane 1's group of 600 values) are not reached on either RTL
-  level, because the run stops at lane 0's group. They ran only on the
-  released timing, in the bench's own test.
+* On the first revision of the patch and on the released RTL, the fault
+  case's later checks (the configuration behind lane 0's group, the table
+  behind lane 1's group of 600 values) are not reached, because the run stops
+  at lane 0's group. The second revision reaches and passes them.
 * The specification promises that a DMA that follows ``bs_room`` never waits
   on a full FIFO. A cut entry takes an entry that no packet reserved, so the
   bench does not hold the block to that promise after a cut.

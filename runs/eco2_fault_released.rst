@@ -1,6 +1,11 @@
 Fabric reset with end markers held, on the released RTL
 =======================================================
 
+This record is of the first version of the fault case. In it, lane 0's new
+group reached its FIFO only after the credits came back, so the case could
+not show the fault. The strengthened case of ``runs/eco2_bench.rst`` does,
+and fails on the released RTL.
+
 The release 1.2 bench has one run of its own, ``+test=cut +seed=1``, whose
 cases are picked by ``+case=NAME``. Its first case, ``fault``, checks a
 fabric reset that finds end markers held back because the token receiver
