@@ -32,6 +32,9 @@ KEEPOUT_HATCH = 0xE8A0A8
 DIE_EDGE = 0x606060
 PIN_COLOUR = 0x000000
 TEXT_COLOUR = 0x000000
+# cells that an ECO added, resized or moved, drawn over everything
+MARKED = ("changed by the ECO", 0xFF00FF)
+MARK_GROW = 0.9
 BACKGROUND = "#ffffff"
 
 # Sizes in um, chosen so that text stays readable at 480 px across.
@@ -293,10 +296,26 @@ def main():
     keepout_edge = layer(KEEPOUT_EDGE)
     pin_shapes = layer(PIN_COLOUR)
     label_shapes = layer(TEXT_COLOUR)
+    marked_shapes = layer(MARKED[1])
+
+    # An ECO's change list (make check-eco2 --list) marks its cells.
+    marked_file = globals().get("marked")
+    marked = set()
+    if marked_file:
+        if not os.path.isfile(marked_file):
+            fail(f"no change list {marked_file}")
+        with open(marked_file) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] in ("added", "resized", "moved"):
+                    marked.add(words[1])
+        if not marked:
+            fail(f"{marked_file} lists no changed cell")
 
     # standard cells and macros
     counts = [0] * len(UNITS)
     other = 0
+    marked_drawn = 0
     macros = []
     missing = set()
     for name, master, x, y, orient in design["components"]:
@@ -320,6 +339,9 @@ def main():
         else:
             other_shapes.insert(box)
             other += 1
+        if name.replace("\\", "") in marked or name in marked:
+            marked_shapes.insert(box.enlarged(um(MARK_GROW), um(MARK_GROW)))
+            marked_drawn += 1
     if missing:
         fail(f"no LEF size for {', '.join(sorted(missing))}")
     for (prefix, _, _), count in zip(UNITS, counts):
@@ -327,6 +349,10 @@ def main():
         if count == 0:
             fail(f"no cell of {prefix} in {def_file}")
     print(f"cells of no unit: {other}")
+    if marked:
+        print(f"changed cells marked: {marked_drawn} of {len(marked)}")
+        if marked_drawn != len(marked):
+            fail(f"{len(marked) - marked_drawn} changed cells are not in {def_file}")
     print(f"macros: {len(macros)}")
     if len(macros) < MIN_MACROS:
         fail(f"{len(macros)} macros in {def_file}, expected at least {MIN_MACROS}")
@@ -443,7 +469,7 @@ def main():
         others + [("SRAM macro", ("macro", None))],
         lanes,
         [(OTHER[0], ("fill", None)), None, ("keep-out", ("keepout", None)), ("pin", ("pin", None))],
-        [("placement region", ("region", None))],
+        [("placement region", ("region", None))] + ([(MARKED[0], ("marked", None))] if marked else []),
     ]
     row_height = um(LEGEND_TEXT_SIZE * 1.9)
     swatch = um(LEGEND_TEXT_SIZE * 1.2)
@@ -465,6 +491,8 @@ def main():
                 macro_edge.insert(frame(box, 0.6))
             elif kind == "region":
                 region_edge.insert(frame(box, REGION_EDGE_WIDTH))
+            elif kind == "marked":
+                marked_shapes.insert(box)
             elif kind == "keepout":
                 keepout_hatch.insert(hatch(box, 2.5, 0.6))
                 keepout_edge.insert(frame(box, 0.6))
