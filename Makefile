@@ -223,7 +223,7 @@ pin-table:
 # timing, a corner at a time. VIEWS_BUILD names the folder of final.odb and
 # views/, and an ECO's own timing takes the updated kit's Liberty.
 VIEWS_BUILD := $(BUILD_DIR)
-VIEWS_KIT := $(if $(filter $(ECO_DIR),$(VIEWS_BUILD)),$(KIT_UPDATE_DIR))
+VIEWS_KIT := $(if $(filter $(ECO_DIR) $(ECO2_DIR),$(VIEWS_BUILD)),$(KIT_UPDATE_DIR))
 VIEWS_OUT = build/views_check/$(notdir $(VIEWS_BUILD))
 
 .PHONY: views-check
@@ -274,16 +274,19 @@ equivalence-placed-test: $(BUILD_DIR)/place_fault.v $(BUILD_DIR)/synth.v
 # SIGNOFF_FLAGS=--release holds both runs to the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: gds views eco
+signoff: gds views eco eco2
 	signoff run signoff/edec.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/edec_eco.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/edec_eco2.toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks check-final clock-report reset-sim check-eco check-eco-test check-eco-test-final decap-report eco-loops
 	$(MAKE) views-check
 	$(MAKE) views-check VIEWS_BUILD=$(ECO_DIR)
+	$(MAKE) views-check VIEWS_BUILD=$(ECO2_DIR)
 	$(MAKE) pin-table
 	git diff --exit-code doc/integration_pins.rst
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/final_sim.v SCAN_CHAINS=$(BUILD_DIR)/restitch_chains.txt
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_DIR)/final_sim.v SCAN_CHAINS=$(BUILD_DIR)/restitch_chains.txt
+	$(MAKE) eco2-checks
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -36,13 +36,30 @@ $(ECO2_VIEW_DIR)/edec_%.lib: $(ECO2_DIR)/final.odb flow/views.tcl $(FLOW_SCRIPTS
 $(ECO2_VIEW_DIR)/edec.lef: $(ECO2_DIR)/final.odb flow/abstract.tcl $(FLOW_SCRIPTS)
 	$(call layout_level,$(ECO2_DIR)) flow/abstract.tcl 2>&1 | tee $(ECO2_DIR)/abstract.log
 
-# The ECO's final netlist against the patched RTL, with scan_en at 0 and the
-# scan outputs off both. The netlist keeps the released synthesis's nets, so
-# that synthesis's hints guide the search.
-.PHONY: equivalence-eco2
-equivalence-eco2: $(ECO2_DIR)/final.odb $(BUILD_DIR)/synth.v $(ECO2_SOURCES)/applied
-	$(call equivalence_level,$(ECO2_DIR),$(ECO2_RTL_FILES),$(BUILD_DIR)/synth_hints) $(ECO2_DIR)/final_sim.v \
-	  2>&1 | tee $(ECO2_DIR)/equivalence.log
+# The ECO's final netlist against the patched RTL's synthesis, proved pin by
+# pin with ABC: every register's next state through its clock gates, every
+# gate enable, memory input and port. The equivalence checker gave no answer
+# on this netlist within its budget (runs/release_1_2.rst). The test moves one
+# inverter's input to another flop, which the check must refute.
+ECO2_CHECK_ARGS = --liberty $(ECO2_LIBS) --macro fakeram7_64x256 fakeram_256x64
+
+.PHONY: equivalence-eco2 equivalence-eco2-test
+equivalence-eco2: $(ECO2_DIR)/final.odb $(ECO2_DIR)/synth.v scripts/eco_patch.py
+	mkdir -p $(ECO2_DIR)/equivalence
+	python3 scripts/eco_patch.py --check --routed $(ECO2_DIR)/final.v --target $(ECO2_DIR)/synth.v \
+	  $(ECO2_CHECK_ARGS) --out $(ECO2_DIR)/equivalence/check.json 2>&1 | tee $(ECO2_DIR)/equivalence.log
+
+equivalence-eco2-test: $(ECO2_DIR)/final.odb $(ECO2_DIR)/synth.v scripts/eco_patch.py scripts/netlist_fault.py
+	mkdir -p $(ECO2_DIR)/equivalence_test
+	python3 scripts/netlist_fault.py $(ECO2_DIR)/final.v $(ECO2_DIR)/equivalence_test/final_fault.v u_packet
+	if python3 scripts/eco_patch.py --check --routed $(ECO2_DIR)/equivalence_test/final_fault.v \
+	    --target $(ECO2_DIR)/synth.v $(ECO2_CHECK_ARGS) --out $(ECO2_DIR)/equivalence_test/check.json \
+	    > $(ECO2_DIR)/equivalence_test/check.log 2>&1; then \
+	  echo "TEST FAILED: the check passes a netlist with a moved input"; exit 1; fi
+	grep -q "CHECK FAILED" $(ECO2_DIR)/equivalence_test/check.log || \
+	  { echo "TEST FAILED: the check stopped without refuting the netlist"; tail -5 $(ECO2_DIR)/equivalence_test/check.log; exit 1; }
+	grep "CHECK FAILED\|differs\|refuted" $(ECO2_DIR)/equivalence_test/check.log | head -5
+	echo "ECO2 EQUIVALENCE TEST PASSED"
 
 # Each lane's token loop legs at SS and the scan links' hold at FF, on the
 # kit update's database and on the ECO's, both at the updated RC.
@@ -74,3 +91,31 @@ check-eco2: $(ECO2_DIR)/final.odb
 
 check-eco2-test: $(ECO_DIR)/final.odb
 	scripts/test_check_eco.sh $(ECO_DIR)/final.def $(ECO2_DIR)/check_eco_test 1
+
+# The ECO's placement with its changed cells marked
+ECO2_PICTURE := runs/edec_eco2_layout.png
+
+.PHONY: picture-eco2
+picture-eco2: $(ECO2_PICTURE)
+
+$(ECO2_PICTURE): $(ECO2_DIR)/final.odb scripts/layout_picture.py scripts/region_shares.py flow/settings.tcl
+	python3 scripts/check_eco.py --baseline $(ECO_DIR)/final.def --eco $(ECO2_DIR)/final.def --limit 1 \
+	  --list $(ECO2_DIR)/eco_check_changes.txt > /dev/null || true
+	test -s $(ECO2_DIR)/eco_check_changes.txt
+	klayout -zz -rd def_file=$(ECO2_DIR)/final.def -rd picture=$@ -rd marked=$(ECO2_DIR)/eco_check_changes.txt \
+	  -r scripts/layout_picture.py 2>&1 | tee $(ECO2_DIR)/picture.log
+	test -s $@
+
+# The functional ECO's own checks after its sign-off run: the patched model,
+# the cut run on the patched and released RTL, the ECO check and its test,
+# the equivalence proof and its test, the scan shift through every chain and
+# the reset simulation of the ECO's netlist, the loop legs and the picture.
+.PHONY: eco2-checks
+eco2-checks: eco2
+	$(MAKE) eco2-model-test eco2-cut eco2-cut-released eco2-cut-test check-eco2 check-eco2-test
+	$(MAKE) equivalence-eco2 equivalence-eco2-test
+	$(MAKE) scan-sim BUILD_DIR=$(ECO2_DIR) CELL_MODELS=$(BUILD_DIR)/cell_models.v \
+	  SCAN_NETLIST=$(ECO2_DIR)/final_sim.v SCAN_CHAINS=$(ECO2_DIR)/scan_chains.txt
+	$(MAKE) reset-sim BUILD_DIR=$(ECO2_DIR)/reset_netlist RTL_FILES="$(BUILD_DIR)/cell_models.v $(ECO2_DIR)/final_sim.v" \
+	  SIMULATE_TOP="$(SIMULATE_GATES_TOP)"
+	$(MAKE) eco2-loops picture-eco2

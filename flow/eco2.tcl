@@ -218,7 +218,10 @@ foreach register $patch_registers {
   if {![dict exists $scan_flop_map $target_master]} {
     stop_flow "new register $name is a $target_master, which has no scan twin"
   }
-  set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_flop_map $target_master]] $name]
+  # odb keeps the brackets of a flattened name escaped, as synthesis's own
+  # registers have them
+  set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_flop_map $target_master]] \
+    [string map {[ \\[ ] \\]} $name]]
   [$inst findITerm D] connect [find_net $data]
   foreach {pin net} $outputs {
     if {$pin ne "QN"} {
@@ -383,12 +386,15 @@ if {[llength [banned_instances]] > 0} {
 
 # Unchanged cells are locked so that legalization moves only new and resized
 # cells, and get their own status back afterwards.
-proc legalize_new_cells {} {
+proc legalize_new_cells {{kept {}}} {
+  if {$kept eq {}} {
+    set kept $::start_cells
+  }
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![dict exists $::start_cells $name]} continue
-    lassign [dict get $::start_cells $name] master x y orient
+    if {![dict exists $kept $name]} continue
+    lassign [dict get $kept $name] master x y orient
     if {[[$inst getMaster] getName] ne $master || [list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} continue
     lappend locked $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
@@ -406,7 +412,7 @@ legalize_new_cells
 # their cones take buffers and sizes.
 # Start cells keep their size and place: the repair buffers and sizes only
 # the patch's own cells and the buffers it adds.
-proc repair_changes {} {
+proc repair_changes {{kept {}}} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if {[dict exists $::start_cells [$inst getName]]} {
@@ -425,7 +431,7 @@ proc repair_changes {} {
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
-  legalize_new_cells
+  legalize_new_cells $kept
 }
 
 # Nets whose pins changed since a snapshot, and those of cells placed anew,
@@ -496,7 +502,8 @@ if {$setup_slack < 0 || $slew_misses > 0} {
   set before_nets [net_pins]
   set before_places [inst_places]
   global_route -start_incremental
-  repair_changes
+  # Cells of the first round stay where the router left them.
+  repair_changes $before_places
   lassign [reroute_changes $before_nets $before_places] second_rerouted violations
   set rerouted [lsort -unique [concat $rerouted $second_rerouted]]
 }
