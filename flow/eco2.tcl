@@ -356,6 +356,9 @@ foreach inst $new_registers {
   }
   [$inst findITerm CLK] disconnect
   [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
+  # the neighbour's branch of the scan enable tree, not the port's net
+  [$inst findITerm SE] disconnect
+  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
   set link [[$next findITerm SI] getNet]
   [$inst findITerm SI] connect $link
   set output [[$inst findITerm QN] getNet]
@@ -411,7 +414,9 @@ legalize_new_cells
 # the changed nets: only paths through the patch miss their limits, so only
 # their cones take buffers and sizes.
 # Start cells keep their size and place: the repair buffers and sizes only
-# the patch's own cells and the buffers it adds.
+# the patch's own cells and the buffers it adds. Its setup margin covers what
+# routing takes from the placement estimates (8 to 20 ps on the first runs).
+set eco_setup_margin 20
 proc repair_changes {{kept {}}} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
@@ -421,7 +426,7 @@ proc repair_changes {{kept {}}} {
   }
   report_slack_by_clock
   repair_design
-  repair_timing -setup -setup_margin 5 -skip_remap -skip_cell_moves \
+  repair_timing -setup -setup_margin $::eco_setup_margin -skip_remap -skip_cell_moves \
     -skip_gate_cloning -skip_last_gasp -skip_placing_again
   repair_timing -hold -hold_margin 5 -hold_missed_only -skip_cell_moves
   report_slack_by_clock
