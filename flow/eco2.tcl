@@ -288,22 +288,66 @@ set new_names {}
 foreach inst $new_insts {
   dict set new_names [$inst getName] 1
 }
-foreach inst $new_insts {
-  set points [old_neighbours $inst $new_names]
-  if {[llength $points] == 0} {
-    lassign [dict get $unit_boxes [unit_of [$inst getName]]] xmin ymin xmax ymax
-    set points [list [list [expr {($xmin + $xmax) / 2}] [expr {($ymin + $ymax) / 2}]]]
-  }
+# Cells with old neighbours are placed first. Cells whose nets reach only new
+# cells then take the mean of those already placed, a pass at a time, so that
+# a chain of new cells stays beside its anchors.
+proc place_at {inst points} {
   set x [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points]))}]
   set y [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points]))}]
   set unit [unit_of [$inst getName]]
-  if {[dict exists $unit_boxes $unit]} {
-    lassign [dict get $unit_boxes $unit] xmin ymin xmax ymax
+  if {[dict exists $::unit_boxes $unit]} {
+    lassign [dict get $::unit_boxes $unit] xmin ymin xmax ymax
     set x [expr {min(max($x, $xmin + [dbu 5.0]), $xmax - [dbu 5.0])}]
     set y [expr {min(max($y, $ymin + [dbu 5.0]), $ymax - [dbu 5.0])}]
   }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+}
+proc new_neighbours {inst placed} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst ne $inst && [dict exists $placed [$other_inst getName]]} {
+        lappend points [center $other_inst]
+      }
+    }
+  }
+  return $points
+}
+set placed {}
+set waiting {}
+foreach inst $new_insts {
+  set points [old_neighbours $inst $new_names]
+  if {[llength $points] == 0} {
+    lappend waiting $inst
+    continue
+  }
+  place_at $inst $points
+  dict set placed [$inst getName] 1
+}
+while {[llength $waiting] > 0} {
+  set still {}
+  foreach inst $waiting {
+    set points [new_neighbours $inst $placed]
+    if {[llength $points] == 0} {
+      lappend still $inst
+      continue
+    }
+    place_at $inst $points
+    dict set placed [$inst getName] 1
+  }
+  if {[llength $still] == [llength $waiting]} {
+    foreach inst $still {
+      lassign [dict get $unit_boxes [unit_of [$inst getName]]] xmin ymin xmax ymax
+      place_at $inst [list [list [expr {($xmin + $xmax) / 2}] [expr {($ymin + $ymax) / 2}]]]
+      puts "placed at its region's centre: [$inst getName]"
+    }
+    break
+  }
+  set waiting $still
 }
 
 # scan: each new register joins the chain of its nearest neighbour on the
@@ -417,6 +461,9 @@ legalize_new_cells
 # the patch's own cells and the buffers it adds. Its setup margin covers what
 # routing takes from the placement estimates (8 to 20 ps on the first runs).
 set eco_setup_margin 20
+# Sign-off found pins at 356 ps of slew at SS where our timer read them under
+# the 320 ps limit, so repair aims 15% below it.
+set eco_slew_margin 15
 proc repair_changes {{kept {}}} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
@@ -425,7 +472,7 @@ proc repair_changes {{kept {}}} {
     }
   }
   report_slack_by_clock
-  repair_design
+  repair_design -slew_margin $::eco_slew_margin
   repair_timing -setup -setup_margin $::eco_setup_margin -skip_remap -skip_cell_moves \
     -skip_gate_cloning -skip_last_gasp -skip_placing_again
   repair_timing -hold -hold_margin 5 -hold_missed_only -skip_cell_moves
