@@ -12,6 +12,13 @@ target, and medium where sign-off would fail later.
 A second review of the plan, again by reading only, gave the cases R2-1 to
 R2-6. They are entered in the same way.
 
+Release 1.2 (a barrier cuts the groups it finds open, level ``edec_eco2``)
+brought two more rows on the plan, DR-10 and DR-11, and a review of the
+detailed change itself (the RTL patch and the interface text, read against the
+requirements and the plan), whose cases are R3-1 to R3-9. The release 1.2
+runs are the ``cut`` run's cases (``+test=cut +case=NAME``) of the patched
+testbench.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -148,3 +155,98 @@ R2-6. They are entered in the same way.
      - ``bs_room`` tells the DMA which lanes have room, so it sends only to
        those. The workload varies rates inside its groups.
      - ``workload``, ``noroom`` (order kept when the DMA ignores the room)
+   * - DR-10
+     - Lane 0's group is cut, and the cut entry's pop is left out of the freed
+       count by masking it off the stale count's decrement too. The stale count
+       then wraps from 0 to 15, the next 15 pops go uncounted, ``bs_room[0]``
+       stays low and a DMA that obeys it never sends to lane 0 again. Masking
+       the cut off the pop instead leaks an entry when a fabric reset finds a
+       cut entry in the FIFO.
+     - high
+     - The stale count falls on every pop while it is nonzero. A cut entry's
+       pop is counted like any other, and the freed count holds over the next
+       step, so the unreserved entry is never freed.
+     - ``cut`` (cases on ``bs_room`` after cuts with further groups on the
+       same lane, and a fabric reset with a cut entry waiting)
+   * - DR-11
+     - The lane's end and status codes are three bits, so a cut code written
+       as ``3'(8)`` equals the normal end. A cut group of 100 values whose
+       data end after 40 sends a marker with bit 31 clear and no status word.
+     - medium
+     - The lane keeps the free value 1 for a cut, and the status word maps
+       it to 8, which the status queue masks with bit 7.
+     - ``cut`` (cut in mid-group: code 8, lane, marker bit 31 and count;
+       ``error_mask`` bit 7)
+   * - R3-1
+     - A fabric reset while a lane has ended its group but withheld credits
+       hold its end marker, then a table packet and a new group on that lane
+       before the credits return. The parser had cleared its count of groups
+       to end, so the table was taken at once, the late marker was counted
+       against the new group, and the lane's flush took the new group's
+       start as an aborted group.
+     - high
+     - Groups still to end survive a fabric reset in the parser's count, so
+       the barrier waits for the aborted groups' markers and the lane is idle
+       before the new group arrives.
+     - ``cut`` (``fault``, with a barrier right behind the new group)
+   * - R3-2
+     - The plan says that the lane loads no bits from a cut entry, while the
+       patch fills it like a word and takes its 64 bits off the count a cycle
+       later. Worked through every lane state, the header bits only ever lie
+       above the real count, and a token's length depends only on bits within
+       it, so decoding and underrun match zero padding.
+     - low
+     - The plan's implementation section describes the fill and the
+       correction, and an assertion holds that nothing is filled after a cut
+       entry (``cut_window`` in ``edec_lane``).
+     - ``cut`` (cut in mid-group in several lane states), assertion
+   * - R3-3
+     - The count correction also ran outside decoding, where the count is
+       never read again before the next group clears it, and took the
+       window count off its enable.
+     - low
+     - The correction is made only while decoding.
+     - ECO cell count (``make check-eco2``)
+   * - R3-4
+     - The freed count's fix put the late ``pop`` through one more gate
+       into the pending count's adder.
+     - low
+     - The pending count is left as it was and the freed count holds over
+       one step instead (DR-10).
+     - ECO timing (``make eco2-loops``, sign-off slack)
+   * - R3-5
+     - One barrier cuts lanes 1 and 2, and lane 2's FIFO is full while its
+       stream's credits are withheld. Lane 1 then waits with fewer than 46
+       bits until lane 2 frees an entry.
+     - low
+     - As the plan and the interface ask, the cut waits until every cut
+       lane's FIFO has room. The integration notes say that a receiver must
+       not hold one stream's credits until another stream's end marker.
+     - ``cut`` (cut entry waiting for a full FIFO)
+   * - R3-6
+     - A cut pushed in the first cycle of a fabric reset.
+     - none
+     - The lane drains the entry in its flush, and the stale count, loaded
+       again a cycle later, counts it down.
+     - ``cut`` (fabric reset with a cut entry waiting)
+   * - R3-7
+     - Behaviour without a cut. Every new term depends on the cut tag, a
+       group whose last packet has a bad length stays open and is now cut
+       where release 1.1 hung, and a stream that keeps the DMA rule never
+       meets a barrier with a group open.
+     - none
+     - None needed.
+     - the eleven base runs on the patched RTL
+   * - R3-8
+     - The interface did not say what a fabric reset does to a cut group.
+     - low
+     - A cut group that still decodes is aborted (code 7), one that has
+       already stopped with code 8 keeps it. The interface says so.
+     - ``cut`` (core and fabric resets during a cut)
+   * - R3-9
+     - The interface said that the code-8 word leaves before the barrier
+       takes its configuration, while the mask is applied where the word
+       enters the status queue.
+     - low
+     - The interface now says that the word enters the status queue first.
+     - ``cut`` (mask in force before the barrier)

@@ -13,10 +13,15 @@ layout are generated from it by ``make pin-table`` (see `Pins`_).
 Views
 -----
 
-The build writes one set of views for the baseline and one for the ECO that
-re-closed the block after the late kit update. Use the ECO's set. Its Liberty
-and SPEF files were timed and extracted with the updated kit's Liberty files
-and extraction rules. On the layout of release 1.1 the ECO stage
+The build writes one set of views for the baseline, one for the ECO that
+re-closed the block after the late kit update, and one for the functional ECO
+of release 1.2 on that database (level ``edec_eco2``, ``build/edec_eco2/``).
+The chip takes the release 1.2 set (see `Release 1.2 behaviour`_). The set
+of the kit update (``build/edec_eco/``) remains the one of release 1.1. Both
+are timed and extracted with the updated kit's Liberty files and extraction
+rules, and their pins, outline and keep-out are the same, so a top built on
+one takes the other without a change of its floorplan. On the layout of
+release 1.1 the kit update's ECO stage
 (``make eco``, ``build/edec_eco/eco.log``) resized 35 cells of the packet
 unit whose outputs are tied constants and rerouted 68 nets, and added,
 removed and moved no cell. Its GDS, netlists and SPEF therefore differ from
@@ -28,37 +33,37 @@ the baseline's.
    :widths: 22 38 20 20
 
    * - View
-     - File, under ``build/edec/`` and ``build/edec_eco/``
+     - File, under ``build/edec/``, ``build/edec_eco/`` and ``build/edec_eco2/``
      - Baseline target
-     - ECO target
+     - ECO targets (``make eco``, ``make eco2``)
    * - GDS
      - ``final.gds``
      - ``make gds``
-     - ``make eco``
+     - ``make eco``, ``make eco2``
    * - LEF abstract
      - ``views/edec.lef``
      - ``make views``
-     - ``make eco``
+     - ``make eco``, ``make eco2``
    * - Liberty, per corner
      - ``views/edec_slow.lib``, ``edec_typical.lib``, ``edec_fast.lib``
      - ``make views``
-     - ``make eco``
+     - ``make eco``, ``make eco2``
    * - SPEF, per corner
      - ``views/edec_slow.spef``, ``edec_typical.spef``, ``edec_fast.spef``
      - ``make views``, with the Liberty
-     - ``make eco``
+     - ``make eco``, ``make eco2``
    * - netlist
      - ``final.v``
      - ``make final``, under ``make gds`` and ``make views``
-     - ``make eco``
+     - ``make eco``, ``make eco2``
    * - netlist for gate-level simulation, without taps
      - ``final_sim.v``
      - ``make final``
-     - ``make eco``
+     - ``make eco``, ``make eco2``
    * - hand-off SDC
      - ``views/edec.sdc``
      - ``make final``
-     - ``make eco``
+     - ``make eco``, ``make eco2``
 
 The corners are the kit's SS, TT and FF libraries (``flow/settings.tcl``).
 ASAP7 has one set of extraction rules, so the three SPEF files of a set hold
@@ -73,6 +78,25 @@ budgets to register clock pins inside the block, so it serves flat timing of
 a copy, not the top's own constraints. The Liberty views carry timing only (no
 power), and they give each clock pin its insertion delay as minimum and
 maximum clock tree paths.
+
+Release 1.2 behaviour
+---------------------
+
+From release 1.2 a configuration or table packet that finds groups open cuts
+them instead of waiting for ever (the interface specification, Barrier with
+an open group). A cut group that needs bits beyond the data it received
+stops with status code 8 (group cut), with the lane in bits 9:8 and masked by
+``error_mask`` bit 7, and its end marker has bit 31 set and the count of
+values sent. Software that reads a code 8 knows that the DMA broke the rule
+of the Bitstream packets section, for example on a frame cut short, and that
+the block went on with the next packets. A stream that keeps the rule
+decodes exactly as on release 1.1.
+
+The cut waits at the input until every cut lane's FIFO has room for its
+entry. A receiver must therefore not hold one stream's credits until
+another stream's end marker arrives, or a cut that involves both lanes
+waits as long as it does. After a fabric reset, barriers also wait for the
+end markers of the aborted groups, which withheld credits can hold back.
 
 Copies and placement
 --------------------

@@ -398,6 +398,64 @@ met by 0.4 ps. The ECO sizes up the 35 constant cells (0.06% of the
 instances), and no cell was withdrawn. The memory legs of every lane's token
 loop lose 6 to 10 ps to the update (``make eco-loops``).
 
+Release 1.2 functional ECO
+--------------------------
+
+Release 1.2 lets a barrier cut the groups that it finds open (the interface
+specification, Barrier with an open group). The chip already holds the kit
+update's database, so the change is made as a functional ECO on it, level
+``edec_eco2``, and the released levels are rebuilt from unchanged sources.
+
+The change is a patch. ``eco/rtl.patch``, ``eco/model.patch`` and
+``eco/tb.patch`` with the new bench files in ``eco/tb/`` are applied by
+``make eco2-sources`` to copies of ``rtl/``, ``model/``, ``tb/`` and
+``tests/`` under ``build/eco2/src``. In the RTL:
+
+* The parser sees a configuration or table packet at the head with groups
+  open and their FIFOs not full, and in the next cycle pushes one entry with
+  tag 3 (cut) into each such FIFO from a register, and clears the open bits.
+  Nothing else is pushed in that cycle, since a barrier holds the head.
+* The lane fills a cut entry into its window like a data word, which keeps the
+  tag off the window's select and off ``go``, the block's worst paths. The
+  cycle after (``cut_taken``), the entry's 64 bits come off the window count,
+  before any token is checked against it. ``last_loaded`` and ``cut_seen`` are
+  set on the same take, so the window takes no more words and an underrun
+  ends with the free end code 1. The status word maps that code to 8, so the
+  status queue masks it with bit 7 as it does every code. In DROP the cut
+  entry ends the group's data as a last word does.
+* A cut entry's pop is counted with the others, and the freed count holds over
+  the following step (``cut_owed``). The late ``pop`` then stays off any new
+  adder, and ``bs_room`` never counts the unreserved entry.
+* Groups still to end survive a fabric reset in the parser's outstanding
+  count. A barrier after the reset then waits for the aborted groups' end
+  markers, also where withheld credits hold them back, so no new group meets
+  a late marker or the lane's flush.
+
+The ECO netlist is built by ``scripts/eco_patch.py``. It simulates the kit
+update's netlist and the patched RTL's synthesis (same script as the released
+levels) on the same random register states and inputs, with eight blocks of
+different bias so that wide conditions take both values. Clock gates pair up
+by the registers that they clock. A register input, gate enable or memory pin
+whose function changed is first tried as one gate (AND, OR, XOR or a hold
+mux) between its own net and one side signal, and otherwise gets the new
+netlist's logic copied back to the first nets that the routed netlist already
+carries. The patched copy must then equal the target at every pin on fresh
+patterns, and patterns that tell them apart join the matching set until it
+does. Synthesis leaves the new registers' names as the patched RTL's, so
+sign-off's equivalence pairs them.
+
+``flow/eco2.tcl`` applies the patch to ``build/edec_eco/final.odb`` at the
+updated RC with the update's Liberty. New cells start at the mean of the old
+pins on their nets, clamped into their unit's region, and only they are
+legalized. New registers become scan flops, take the clock leaf of their
+nearest register on the same gate and join its chain right after it, and
+``build/edec_eco2/scan_chains.txt`` lists the chains. Repair sizes and
+buffers with every start cell held, the changed nets are routed from
+incremental global routes, and a second round repairs what the extracted
+wires show. ``make check-eco2`` then holds the ECO to 1% changed standard
+cells of the start's, with no withdrawn cell and SRAMs, pins, outline,
+keep-out and taps unchanged, and lists each changed cell with its kind.
+
 Test
 ----
 

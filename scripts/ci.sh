@@ -29,4 +29,10 @@ signoff run signoff/edec.toml --early build/edec/place.def -j "$jobs"
 make kit-update
 signoff run signoff/edec_eco.toml --early build/edec/place.def -j "$jobs"
 
+# release 1.2: the patched model's own test, the patched bench with the base
+# runs, and the constraints on the patched RTL's synthesized netlist
+make eco2-model-test eco2-synth
+signoff run signoff/edec_eco2.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_eco2_bench
+signoff run signoff/edec_eco2.toml --early build/edec_eco2/synth.v -j "$jobs"
+
 echo "CI PASSED"

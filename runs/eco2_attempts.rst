@@ -1,0 +1,69 @@
+Release 1.2 ECO, the runs that shaped it
+========================================
+
+The functional ECO of release 1.2 (``make eco2``, ``scripts/eco_patch.py``
+and ``flow/eco2.tcl``) went through the runs below on the kit update's
+database of release 1.1 before the final one. Each row is one run of the ECO
+stage, the patch from the patched RTL of that time, read in
+``build/edec_eco2/eco2_figures.txt`` (our extraction at the updated RC, SS)
+and ``eco2.log``. Sign-off runs on them are named where one was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 12 12 30
+
+   * - Run
+     - Change against the previous run
+     - Setup, SS
+     - Changed cells
+     - What it showed
+   * - 1
+     - First patch: cells copied from the patched synthesis back to nets
+       matched on 4,096 random patterns.
+     - +37.4 ps
+     - 390 (0.64%)
+     - Sign-off's gate simulation failed every run on the final netlist:
+       lane 3's window count had taken a net that equals the target's only
+       on the patterns drawn.
+   * - 2
+     - 65,536 patterns in eight blocks of different bias, and a second
+       simulation on fresh patterns that must match at every pin, its
+       differing patterns added to the matching set; start cells held
+       during repair.
+     - -50.9 ps
+     - 405 (0.67%)
+     - The pending room count's new adder put the late ``pop`` from the
+       lanes through 12 copied gates.
+   * - 3
+     - Cut push from a register; the freed count holds over one step
+       instead of a new pending adder.
+     - -17.1 ps
+     - 515 (0.85%)
+     - The status queue's write pointer and the new enables of the lane
+       FIFOs' clock gates missed slew and setup after routing.
+   * - 4
+     - Second round of repair on the extracted routes; barriers waiting for
+       every lane's ready for three cycles (the first fix of R3-1).
+     - not routed
+     - 627 (1.03%)
+     - Over the 1% allowance. The barrier change reached the table
+       builder's inputs through ``table_valid`` and every FIFO's read side.
+   * - 5
+     - R3-1 fixed in the parser's count of groups to end instead, which no
+       other unit reads.
+     - +25.8 ps
+     - 596 (0.98%)
+     - Every SRAM net was sent to the router, because the stage compared
+       macros' places against a list that held only standard cells.
+   * - 6
+     - One gate on a changed pin's own net where that costs less than a
+       copied cone; rerouting only standard cells' nets.
+     - +53.4 ps
+     - 574 (0.95%)
+     - Sign-off (``signoff run signoff/edec_eco2.toml``, out
+       ``build/signoff/eco2_probe2``): equiv found 7 registers of the
+       parser (``open`` and ``outstanding``) whose next states differ from
+       the patched synthesis, though the random patterns agreed; 14 nets
+       were partly routed after the second round had moved cells of the
+       first; the five new flops of the packet unit were missing from the
+       frozen table's exceptions; four pins behind new cells missed slew.
