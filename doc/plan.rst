@@ -449,7 +449,7 @@ updated RC with the update's Liberty. New cells start at the mean of the old
 pins on their nets, clamped into their unit's region, and only they are
 legalized. New registers become scan flops, take the clock leaf of their
 nearest register on the same gate and join its chain right after it, and
-``build/edec_eco2/scan_chains.txt`` lists the chains. Repair sizes and
+``build/edec_eco2/eco2_chains.txt`` lists the chains. Repair sizes and
 buffers with every start cell held, the changed nets are routed from
 incremental global routes, and a second round repairs what the extracted
 wires show. ``make check-eco2`` then holds the ECO to 1% changed standard

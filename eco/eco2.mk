@@ -114,8 +114,8 @@ $(ECO2_PICTURE): $(ECO2_DIR)/final.odb scripts/layout_picture.py scripts/region_
 eco2-checks: eco2
 	$(MAKE) eco2-model-test eco2-cut eco2-cut-released eco2-cut-test check-eco2 check-eco2-test
 	$(MAKE) equivalence-eco2 equivalence-eco2-test
-	$(MAKE) scan-sim BUILD_DIR=$(ECO2_DIR) CELL_MODELS=$(BUILD_DIR)/cell_models.v \
-	  SCAN_NETLIST=$(ECO2_DIR)/final_sim.v SCAN_CHAINS=$(ECO2_DIR)/scan_chains.txt
+	$(MAKE) scan-sim BUILD_DIR=$(ECO2_DIR)/scan_sim CELL_MODELS=$(BUILD_DIR)/cell_models.v \
+	  SCAN_NETLIST=$(ECO2_DIR)/final_sim.v SCAN_CHAINS=$(ECO2_DIR)/eco2_chains.txt
 	$(MAKE) reset-sim BUILD_DIR=$(ECO2_DIR)/reset_netlist RTL_FILES="$(BUILD_DIR)/cell_models.v $(ECO2_DIR)/final_sim.v" \
 	  SIMULATE_TOP="$(SIMULATE_GATES_TOP)"
 	$(MAKE) eco2-loops picture-eco2

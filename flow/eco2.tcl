@@ -421,7 +421,7 @@ foreach inst $new_registers {
   }
   puts "scan: [$inst getName] after [$best getName] in chain $index, on [[[$best findITerm CLK] getNet] getName]"
 }
-set handle [open [file join $build_dir scan_chains.txt] w]
+set handle [open [file join $build_dir eco2_chains.txt] w]
 dict for {index members} $chains {
   puts $handle "$index $members"
 }

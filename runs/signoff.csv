@@ -29,3 +29,18 @@ edec_eco,setup_slack_ns,0.103363
 edec_eco,synth_cells,51885
 edec_eco,timed_endpoints,57012
 edec_eco,wire_length_um,525156
+edec_eco2,bench_cycles,18387
+edec_eco2,bench_tokens_per_cycle,0.965
+edec_eco2,cell_area_um2,8745
+edec_eco2,core_area_um2,53561.1
+edec_eco2,die_area_um2,54586.1
+edec_eco2,excepted_endpoints,436
+edec_eco2,exceptions,8
+edec_eco2,hold_slack_ns,0.009764
+edec_eco2,max_delays_ns,11.111
+edec_eco2,period_ns,1.111
+edec_eco2,power_mw,126.988
+edec_eco2,setup_slack_ns,0.016777
+edec_eco2,synth_cells,52194
+edec_eco2,timed_endpoints,57072
+edec_eco2,wire_length_um,535883
