@@ -117,5 +117,5 @@ eco2-checks: eco2
 	$(MAKE) scan-sim BUILD_DIR=$(ECO2_DIR)/scan_sim CELL_MODELS=$(BUILD_DIR)/cell_models.v \
 	  SCAN_NETLIST=$(ECO2_DIR)/final_sim.v SCAN_CHAINS=$(ECO2_DIR)/eco2_chains.txt
 	$(MAKE) reset-sim BUILD_DIR=$(ECO2_DIR)/reset_netlist RTL_FILES="$(BUILD_DIR)/cell_models.v $(ECO2_DIR)/final_sim.v" \
-	  SIMULATE_TOP="$(SIMULATE_GATES_TOP)"
+	  SIMULATE_TOP="$(SIMULATE_GATES_TOP)" RESET_SIM_ARGS=+stitched
 	$(MAKE) eco2-loops picture-eco2

@@ -29,7 +29,8 @@ scan-sim-test: $(SCAN_INPUTS)
 
 reset-sim: $(RTL_FILES) tb/edec_reset_tb.sv
 	mkdir -p $(BUILD_DIR)
-	SIMULATE="$(SIMULATE_TOP)" RTL_FILES="$(RTL_FILES)" scripts/reset_sim.sh $(BUILD_DIR)/reset_sim.log
+	SIMULATE="$(SIMULATE_TOP)" RTL_FILES="$(RTL_FILES)" RESET_SIM_ARGS="$(RESET_SIM_ARGS)" \
+	  scripts/reset_sim.sh $(BUILD_DIR)/reset_sim.log
 
 reset-sim-test: $(RTL_FILES) tb/edec_reset_tb.sv
 	SIMULATE="$(SIMULATE_TOP)" RTL_FILES="$(RTL_FILES)" BUILD_DIR=$(BUILD_DIR) scripts/test_reset_sim.sh

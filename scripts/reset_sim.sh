@@ -1,6 +1,8 @@
 #!/bin/bash
 # Four-state reset simulation of the RTL
-# usage: RTL_FILES="..." reset_sim.sh LOG
+# usage: RTL_FILES="..." [RESET_SIM_ARGS=+stitched] reset_sim.sh LOG
+# RESET_SIM_ARGS=+stitched leaves scan_out out of the check, for a netlist
+# whose chains are stitched.
 set -uo pipefail
 
 log=$1
@@ -10,7 +12,7 @@ for file in $RTL_FILES; do
 done
 
 start=$SECONDS
-$SIMULATE edec_reset_tb tb/models/*.sv $RTL_FILES tb/edec_reset_tb.sv > "$log" 2>&1
+$SIMULATE edec_reset_tb tb/models/*.sv $RTL_FILES tb/edec_reset_tb.sv ${RESET_SIM_ARGS:-} > "$log" 2>&1
 code=$?
 grep -E '^fab cycle|^core cycle|RESET|error' "$log" | head -40
 echo "reset simulation: $((SECONDS - start)) s, exit $code"

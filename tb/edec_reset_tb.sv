@@ -123,10 +123,17 @@ module edec_reset_tb;
     end
   end
 
+  // A stitched netlist drives scan_out from the last register of each chain,
+  // which may be a data register without reset: the interface specification
+  // holds scan_out low only until the chains are stitched. With +stitched,
+  // scan_out is left out of the check.
+  bit check_scan_out;
+  initial check_scan_out = !$test$plusargs("stitched");
+
   always @(negedge core_clk) begin
     if (checking) begin
       core_cycles++;
-      if ($isunknown({tok_valid, scan_out})) begin
+      if ($isunknown(tok_valid) || (check_scan_out && $isunknown(scan_out))) begin
         failures++;
         if (failures <= 10) begin
           $display("core cycle %0d after release: tok_valid %b scan_out %h", core_cycles, tok_valid, scan_out);
@@ -141,7 +148,8 @@ module edec_reset_tb;
     if (failures > 0) begin
       $error("RESET FAIL: %0d cycles with unknown control outputs", failures);
     end else begin
-      $display("RESET PASS: no unknown control output in %0d core and %0d fabric cycles after reset", core_cycles, fab_cycles);
+      $display("RESET PASS: no unknown control output in %0d core and %0d fabric cycles after reset%s",
+               core_cycles, fab_cycles, check_scan_out ? "" : " (scan_out not checked: +stitched)");
     end
     $finish;
   end
