@@ -67,3 +67,40 @@ and ``eco2.log``. Sign-off runs on them are named where one was made.
        were partly routed after the second round had moved cells of the
        first; the five new flops of the packet unit were missing from the
        frozen table's exceptions; four pins behind new cells missed slew.
+   * - 7
+     - The patch proved exact: each net taken for a target net is proved
+       equal with ABC's ``cec``, and every register's next state, gate
+       enable, memory input and port of the patched netlist is proved
+       against the patched synthesis (449 patch cells, two proof rounds);
+       the second repair round keeps the first round's cells in place.
+     - -2.9 ps after routing
+     - not kept
+     - Routing took more than the estimates had left: repair had aimed
+       at zero setup slack. The proofs held the patch equal to the
+       patched synthesis (equiv was run by sign-off only after run 9).
+   * - 8
+     - New scan flops take their chain neighbour's branch of the scan
+       enable tree; repair keeps 20 ps of setup margin.
+     - +18.0 ps
+     - 552 (0.91%)
+     - A sign-off probe failed slew: an inverter of the patch, placed at
+       its region's centre because all its nets reached only new cells,
+       drove 356 ps at SS against 320 ps, which our timer read under the
+       limit.
+   * - 9
+     - A new cell whose nets reach only new cells is placed beside the new
+       cells already placed; repair aims 15% below the slew limit. This is
+       the stage of commit 2f9a9e0.
+     - +0.7 ps
+     - 532 (0.88%)
+     - Sign-off (``signoff run signoff/edec_eco2.toml --record``, out
+       ``build/signoff/eco2_record``): SIGNOFF PASS, setup +16.8 ps at SS,
+       hold +9.8 ps at FF, 126.99 mW. The stage repeats exactly: a rebuild
+       on a fresh build folder gave the same figures.
+
+The worst setup path in our extraction after run 9 runs from lane 0's
+state register through the packet unit's pop logic into the room count's
+``pending[4]`` register (+0.7 ps). Sign-off's own extraction reads the same
+database at +16.8 ps. No further attempt was made to widen this margin: the
+ECO stage's repair keeps every start cell, and the path's old gates are
+start cells.
