@@ -469,7 +469,7 @@ def main():
         others + [("SRAM macro", ("macro", None))],
         lanes,
         [(OTHER[0], ("fill", None)), None, ("keep-out", ("keepout", None)), ("pin", ("pin", None))],
-        [("placement region", ("region", None))] + ([(MARKED[0], ("marked", None))] if marked else []),
+        [("placement region", ("region", None))] + ([None, (MARKED[0], ("marked", None))] if marked else []),
     ]
     row_height = um(LEGEND_TEXT_SIZE * 1.9)
     swatch = um(LEGEND_TEXT_SIZE * 1.2)
