@@ -22,6 +22,7 @@ $(CELL_MODELS): flow/settings.tcl tools/test.mk scripts/icg_models.py
 	python3 scripts/icg_models.py $(CELL_LIBS) >> $@
 
 scan-sim: $(SCAN_INPUTS)
+	mkdir -p $(BUILD_DIR)
 	SIMULATE="$(SIMULATE_GATES_TOP)" scripts/scan_shift.sh $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS) $(BUILD_DIR)/scan_sim.log
 
 scan-sim-test: $(SCAN_INPUTS)
