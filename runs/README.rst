@@ -8,7 +8,10 @@ command's worst over both modes and all corners (fab_clk passed with margin),
 hold is its worst at FF, and the DRC count is the markers of rules that stock
 blocks do not break. Area is standard cells (without fill) plus the 20,876 um2
 of macros. The sign-off run marked as failed met timing but failed the
-equivalence and gate simulation checks (``restitch_tail.rst``).
+equivalence and gate simulation checks (``restitch_tail.rst``). The rows of
+the functional ECO of release 1.2 (``eco2_attempts.rst``) give our own
+extraction's worst setup slack at SS after the ECO stage's routing, except the
+sign-off row; runs 6 and 8 failed sign-off probes (equivalence and slew).
 
 =============================== ============ ============= ============ ====== ========= ===== ======Run                             Stage        core_clk WNS  fab_clk WNS  TNS    Hold      Overf DRC   Area (um2)
 =============================== ============ ============= ============ ====== ========= ===== =============
@@ -35,6 +38,15 @@ restitch tail fixed             sign-off     +109.5 ps     pass         0      +
 ECO of that layout              sign-off     +103.4 ps     pass         0      +9.7 ps   0     0     29,576
 release 1.1, edec (clean)       sign-off     +109.5 ps     pass         0      +8.5 ps   0     0     29,575
 release 1.1, edec_eco (clean)   sign-off     +103.4 ps     pass         0      +9.7 ps   0     0     29,576
+functional ECO run 1            ECO route    +37.4 ps      n/a          n/a    n/a       n/a   n/a   n/a
+functional ECO run 2            ECO route    -50.9 ps      n/a          n/a    n/a       n/a   n/a   n/a
+functional ECO run 3            ECO route    -17.1 ps      n/a          n/a    n/a       n/a   n/a   n/a
+functional ECO run 4 (1.03%)    ECO place    n/a           n/a          n/a    n/a       n/a   n/a   n/a
+functional ECO run 5            ECO route    +25.8 ps      n/a          n/a    n/a       n/a   n/a   n/a
+functional ECO run 6, failed    ECO route    +53.4 ps      n/a          n/a    n/a       n/a   n/a   n/a
+functional ECO run 7            ECO route    -2.9 ps       n/a          n/a    n/a       n/a   n/a   n/a
+functional ECO run 8, failed    ECO route    +18.0 ps      n/a          n/a    n/a       n/a   n/a   n/a
+functional ECO run 9            sign-off     +16.8 ps      pass         0      +9.8 ps   0     0     29,621
 =============================== ============ ============= ============ ====== ========= ===== =============
 
 Records
@@ -78,5 +90,9 @@ Records
 * ``eco2_bench.rst``: the cut run's cases of release 1.2 on the patched and
   released RTL, and the strengthened fault case, which both fail because a
   group taken after a fabric reset is aborted while an old end marker is held.
-* ``signoff.csv``: the figures of the latest recorded runs of both levels,
-  written by the sign-off command.
+* ``eco2_attempts.rst``: the runs of the release 1.2 ECO stage before the
+  final one, and what each showed.
+* ``release_1_2.rst``: release 1.2, the functional ECO on the kit update's
+  database, with the before-and-after table and the clean release run.
+* ``signoff.csv``: the figures of the latest recorded runs of the three
+  levels, written by the sign-off command.
