@@ -450,7 +450,9 @@ pins on their nets, clamped into their unit's region, and only they are
 legalized. New registers become scan flops, take the clock leaf of their
 nearest register on the same gate and join its chain right after it, and
 ``build/edec_eco2/eco2_chains.txt`` lists the chains. Repair sizes and
-buffers with every start cell held, the changed nets are routed from
+buffers with every start cell held and every net that reaches only start
+cells, SRAMs and ports held too, so it works inside the patch's cones
+alone; the changed nets are routed from
 incremental global routes, and a second round repairs what the extracted
 wires show. ``make check-eco2`` then holds the ECO to 1% changed standard
 cells of the start's, with no withdrawn cell and SRAMs, pins, outline,

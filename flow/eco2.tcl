@@ -471,6 +471,26 @@ proc repair_changes {{kept {}}} {
       $inst setDoNotTouch 1
     }
   }
+  # Nets that reach only start cells, SRAMs and ports are outside the patch's
+  # cones: repair leaves them alone, even where they lie between the old
+  # limits and repair's own slew aim.
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set outside 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock] && ![dict exists $::start_cells [$inst getName]]} {
+        set outside 0
+        break
+      }
+    }
+    if {$outside} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  puts "repair: [llength $held_nets] nets outside the patch's cones held"
   report_slack_by_clock
   repair_design -slew_margin $::eco_slew_margin
   repair_timing -setup -setup_margin $::eco_setup_margin -skip_remap -skip_cell_moves \
@@ -482,6 +502,9 @@ proc repair_changes {{kept {}}} {
   }
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
   }
   legalize_new_cells $kept
 }
