@@ -47,6 +47,10 @@ functional ECO run 6, failed    ECO route    +53.4 ps      n/a          n/a    n
 functional ECO run 7            ECO route    -2.9 ps       n/a          n/a    n/a       n/a   n/a   n/a
 functional ECO run 8, failed    ECO route    +18.0 ps      n/a          n/a    n/a       n/a   n/a   n/a
 functional ECO run 9            sign-off     +16.8 ps      pass         0      +9.8 ps   0     0     29,621
+functional ECO run 10 (probe)   sign-off     +18.1 ps      n/a          0      n/a       n/a   n/a   29,621
+release 1.2, edec (clean)       sign-off     +109.5 ps     pass         0      +8.5 ps   0     0     29,575
+release 1.2, edec_eco (clean)   sign-off     +103.4 ps     pass         0      +9.7 ps   0     0     29,576
+release 1.2, edec_eco2 (clean)  sign-off     +18.1 ps      pass         0      +9.8 ps   0     0     29,621
 =============================== ============ ============= ============ ====== ========= ===== =============
 
 Records

@@ -96,11 +96,24 @@ and ``eco2.log``. Sign-off runs on them are named where one was made.
      - Sign-off (``signoff run signoff/edec_eco2.toml --record``, out
        ``build/signoff/eco2_record``): SIGNOFF PASS, setup +16.8 ps at SS,
        hold +9.8 ps at FF, 126.99 mW. The stage repeats exactly: a rebuild
-       on a fresh build folder gave the same figures.
+       on a fresh build folder gave the same figures. One of its 67 slew
+       buffers sat on a scan link of lane 0 that the patch does not reach
+       (310 ps at SS on the start, under the limit but over repair's aim).
+   * - 10
+     - Repair also holds every net that reaches only start cells, SRAMs
+       and ports, so it works inside the patch's cones alone. This is the
+       stage of commit 38d368d, release 1.2.
+     - +0.1 ps
+     - 531 (0.88%)
+     - Sign-off probe (``--only slack,electrical``, out
+       ``build/signoff/eco2_held``): setup +18.1 ps at SS, the scan link's
+       slew back at 310.4 ps of 320. The clean release run signed it off
+       (``release_1_2.rst``).
 
-The worst setup path in our extraction after run 9 runs from lane 0's
-state register through the packet unit's pop logic into the room count's
-``pending[4]`` register (+0.7 ps). Sign-off's own extraction reads the same
-database at +16.8 ps. No further attempt was made to widen this margin: the
-ECO stage's repair keeps every start cell, and the path's old gates are
-start cells.
+The worst setup path in our extraction after runs 9 and 10 runs from lane
+0's state register through the packet unit's pop logic into the room count's
+``pending[4]`` register (+0.7 and +0.1 ps). Sign-off's own extraction reads
+the same path at +16.8 and +18.1 ps. One of the pop's old inverters now also
+drives a patch cell at lane 0's column head. No further attempt was made to
+widen this margin: the ECO stage's repair keeps every start cell, and the
+path's old gates are start cells.

@@ -31,16 +31,16 @@ edec_eco,timed_endpoints,57012
 edec_eco,wire_length_um,525156
 edec_eco2,bench_cycles,18387
 edec_eco2,bench_tokens_per_cycle,0.965
-edec_eco2,cell_area_um2,8745
+edec_eco2,cell_area_um2,8744.87
 edec_eco2,core_area_um2,53561.1
 edec_eco2,die_area_um2,54586.1
 edec_eco2,excepted_endpoints,436
 edec_eco2,exceptions,8
-edec_eco2,hold_slack_ns,0.009764
+edec_eco2,hold_slack_ns,0.009771
 edec_eco2,max_delays_ns,11.111
 edec_eco2,period_ns,1.111
 edec_eco2,power_mw,126.988
-edec_eco2,setup_slack_ns,0.016777
+edec_eco2,setup_slack_ns,0.018068
 edec_eco2,synth_cells,52194
 edec_eco2,timed_endpoints,57072
-edec_eco2,wire_length_um,535883
+edec_eco2,wire_length_um,535893
