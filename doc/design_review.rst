@@ -212,7 +212,11 @@ testbench.
        into the pending count's adder.
      - low
      - The pending count is left as it was and the freed count holds over
-       one step instead (DR-10).
+       one step instead (DR-10). On the ECO's database the pop's path into
+       the pending count is the worst of the design (+18.1 ps at SS in
+       sign-off; before the ECO no path was under +95 ps in our
+       extraction), because the pop's old
+       gates now drive the patch's cells too; it meets timing.
      - ECO timing (``make eco2-loops``, sign-off slack)
    * - R3-5
      - One barrier cuts lanes 1 and 2, and lane 2's FIFO is full while its

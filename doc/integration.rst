@@ -27,6 +27,12 @@ unit whose outputs are tied constants and rerouted 68 nets, and added,
 removed and moved no cell. Its GDS, netlists and SPEF therefore differ from
 the baseline's inside the packet unit, while its pins, abstract and SDC are
 the baseline's.
+The functional ECO of release 1.2 (``make eco2``, ``build/edec_eco2/eco2.log``)
+added 531 cells in the packet unit and at the lanes' column heads, removed,
+resized and moved none, and rerouted 1,047 nets (``runs/release_1_2.rst``).
+Its LEF abstract and hand-off SDC are the same files as the kit update's set
+(compared with ``diff`` on the build of the release run), while its Liberty
+views, GDS, netlists and SPEF differ. Its views pass the views check.
 
 .. list-table::
    :header-rows: 1
