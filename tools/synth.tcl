@@ -19,7 +19,7 @@ set_design_rules -same_polarity
 # in the flat netlist and keeps them out of the scan chains.
 set_keep_hierarchy -in_place edec_packet edec_table edec_lane edec_output edec_sync
 
-read_sdc -read_dir /opt/signoff constraints/edec_flow.sdc
+read_sdc -read_dir /opt/signoff $flow_sdc
 
 # Enables of 16 bits and more get a clock gate; the scan swap ties SE to scan_en.
 set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 16
