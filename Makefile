@@ -7,8 +7,12 @@ SHELL := /bin/bash
 BUILD_DIR := build/edec
 VIEW_DIR := $(BUILD_DIR)/views
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') $(EXTRA_RTL)
-FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl
-SDC_FILES := $(wildcard constraints/*.sdc)
+# A level's settings file and constraints, empty and the released ones by
+# default; the stages read the file that LEVEL_SETTINGS names.
+LEVEL_SETTINGS ?=
+export LEVEL_SETTINGS
+FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl $(LEVEL_SETTINGS)
+SDC_FILES := $(addprefix constraints/,edec_flow.sdc edec_func.sdc edec_shift.sdc edec_budgets.sdc edec_clocks.sdc edec_ports.sdc)
 CORNERS := slow typical fast
 PICTURE := runs/edec_layout.png
 ECO_DIR := build/edec_eco
@@ -41,7 +45,7 @@ picture-routed: $(dir $(PICTURE))edec_routed.png
 
 # synthesis and floorplan
 
-$(BUILD_DIR)/synth.v: $(RTL_FILES) $(SDC_FILES) flow/settings.tcl tools/synth.tcl
+$(BUILD_DIR)/synth.v: $(RTL_FILES) $(SDC_FILES) flow/settings.tcl $(LEVEL_SETTINGS) tools/synth.tcl
 	mkdir -p $(BUILD_DIR)
 	$(SYNTHESIZE) 2>&1 | tee $(BUILD_DIR)/synth.log
 
@@ -191,6 +195,7 @@ include flow/test.mk
 include eco/sources.mk
 include eco/bench.mk
 include eco/eco2.mk
+include flow/edec_1g.mk
 
 checks: check-floorplan check-floorplan-test equivalence equivalence-placed equivalence-placed-test
 

@@ -5,7 +5,7 @@ source flow/common.tcl
 read_kit
 read_db [file join $build_dir place.odb]
 set_layer_settings
-read_constraints constraints/edec_flow.sdc
+read_constraints $flow_sdc
 
 set block [ord::get_db_block]
 
@@ -205,7 +205,7 @@ connect_supplies
 # Port budgets follow the trees from here on. Read again, the scan enable's
 # first delay replaces both of the first read's, which the timer notes.
 set ::clock_tree_built 1
-read_constraints constraints/edec_flow.sdc {STA-9738}
+read_constraints $flow_sdc {STA-9738}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew

@@ -52,8 +52,8 @@ proc read_constraints {sdc {expected {}}} {
 
 # Needs the routing tracks, so it follows the floorplan.
 proc set_layer_settings {} {
-  global platform_dir signal_layers clock_layers clock_wire_layer
-  source $platform_dir/setRC.tcl
+  global layer_rc_script signal_layers clock_layers clock_wire_layer
+  source $layer_rc_script
   # The kit's clock estimate (51 ohm/mm) is far above the upper layers that
   # the trees are routed on, so clock wires are estimated as M5.
   set_wire_rc -clock -layer $clock_wire_layer

@@ -5,7 +5,7 @@ source flow/common.tcl
 read_kit
 read_db [file join $build_dir stitch.odb]
 set_layer_settings
-read_constraints constraints/edec_flow.sdc
+read_constraints $flow_sdc
 plan_memory_clocks
 
 estimate_parasitics -placement

@@ -30,7 +30,7 @@ set_layer_settings
 source $layer_rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1
-read_constraints constraints/edec_flow.sdc
+read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

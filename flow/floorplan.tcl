@@ -5,7 +5,7 @@ source flow/common.tcl
 read_kit
 read_verilog [file join $build_dir synth.v]
 link_design edec
-read_constraints constraints/edec_flow.sdc
+read_constraints $flow_sdc
 
 set block [ord::get_db_block]
 foreach lib [[ord::get_db] getLibs] {

@@ -6,7 +6,7 @@ read_kit
 read_db [file join $build_dir repair.odb]
 set_layer_settings
 set ::clock_tree_built 1
-read_constraints constraints/edec_flow.sdc
+read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
 
 set_global_routing_layer_adjustment {*}$lower_layer_adjustment

@@ -9,7 +9,7 @@ set_layer_settings
 # Port budgets count from the registers' mean clock arrival once the trees
 # stand, so the constraints are read again with the tree marked as built.
 set ::clock_tree_built 1
-read_constraints constraints/edec_flow.sdc
+read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_slack_by_clock

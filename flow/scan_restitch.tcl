@@ -340,7 +340,7 @@ puts $handle [join $list_lines \n]
 close $handle
 
 set ::clock_tree_built 1
-read_constraints constraints/edec_flow.sdc
+read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_figures restitch [list "scan links across clock leaves" "$across_total (first stitch $links_across)" \

@@ -1,5 +1,22 @@
 # edec implementation settings, read by every stage and by the floorplan check
 
+# A level other than the released ones names its own settings file in
+# LEVEL_SETTINGS, read after this one. The values here are the released
+# levels', and every stage takes the build folder from BUILD_DIR.
+set level_settings ""
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+  set level_settings $::env(LEVEL_SETTINGS)
+}
+
+# constraints by mode
+set flow_sdc constraints/edec_flow.sdc
+set func_sdc constraints/edec_func.sdc
+set shift_sdc constraints/edec_shift.sdc
+
+# Folder of an updated kit (Liberty copies, layer RC and extraction rules)
+# that the whole flow uses, empty for the installed kit
+set level_kit_dir ""
+
 # kit
 if {[info exists ::env(PLATFORM_DIR)]} {
   set platform_dir $::env(PLATFORM_DIR)
@@ -120,5 +137,25 @@ set clock_max_slew 60
 set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
 set fill_cells [concat $decap_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}]
 set rc_rules $platform_dir/rcx_patterns.rules
+set layer_rc_script $platform_dir/setRC.tcl
 set gds_files [list $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
 set klayout_tech $platform_dir/KLayout/asap7.lyt
+
+# level settings and kit
+if {$level_settings ne ""} {
+  source $level_settings
+}
+if {$level_kit_dir ne ""} {
+  proc level_kit_view {path} {
+    set copy [file join $::level_kit_dir lib [file tail $path]]
+    if {[file exists $copy]} {
+      return $copy
+    }
+    return $path
+  }
+  foreach name {synth_libs slow_libs typical_libs fast_libs} {
+    set $name [lmap lib [set $name] { level_kit_view $lib }]
+  }
+  set layer_rc_script [file join $level_kit_dir setRC.tcl]
+  set rc_rules [file join $level_kit_dir rcx_patterns.rules]
+}

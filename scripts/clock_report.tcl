@@ -30,7 +30,7 @@ foreach lib $libs {
 }
 read_db $database
 set ::clock_tree_built 1
-read_sdc constraints/edec_func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 

@@ -34,11 +34,11 @@ set kit_update_dir [setting LOOP_KIT none]
 switch $check {
   setup {
     set libs $slow_libs
-    set sdc constraints/edec_func.sdc
+    set sdc $func_sdc
   }
   hold {
     set libs $fast_libs
-    set sdc constraints/edec_shift.sdc
+    set sdc $shift_sdc
   }
   default {
     fail "LOOP_CHECK is $check, not setup or hold"

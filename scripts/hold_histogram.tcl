@@ -11,7 +11,7 @@ read_kit
 read_db [file join $build_dir $stage.odb]
 set_layer_settings
 set ::clock_tree_built 1
-read_constraints constraints/edec_flow.sdc
+read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "Hold slack by pin class on $stage.odb, placement estimate, worst of both corners"
