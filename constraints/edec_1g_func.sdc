@@ -1,0 +1,11 @@
+# edec 1 GHz grade, functional mode (ps, fF)
+
+set core_period 1000
+source constraints/edec_budgets.sdc
+
+source constraints/edec_clocks.sdc
+
+# Functional mode holds the scan enable low.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/edec_ports.sdc
