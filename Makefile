@@ -73,7 +73,7 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/stitch.odb flow/detail_place.tcl $(FLOW_SCR
 
 # clock trees, repair and routing
 
-$(BUILD_DIR)/clock_tree.odb: $(BUILD_DIR)/place.odb flow/clock_tree.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(BUILD_DIR)/clock_tree.odb: $(BUILD_DIR)/place.odb flow/clock_tree.tcl flow/memory_clock_gates.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	$(LAYOUT) flow/clock_tree.tcl 2>&1 | tee $(BUILD_DIR)/clock_tree.log
 
 $(BUILD_DIR)/restitch.odb: $(BUILD_DIR)/clock_tree.odb flow/scan_restitch.tcl flow/scan_common.tcl $(FLOW_SCRIPTS) $(SDC_FILES)

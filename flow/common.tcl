@@ -139,10 +139,23 @@ proc plan_memory_clocks {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
-      lappend pins [get_pins [$inst getName]/clk]
+      lappend pins [memory_clock_advance [$inst getName]] [get_pins [$inst getName]/clk]
     }
   }
-  set_clock_latency -$::memory_clock_advance $pins
+  foreach {advance pin} $pins {
+    dict lappend by_advance $advance $pin
+  }
+  dict for {advance group} $by_advance {
+    set_clock_latency -$advance $group
+  }
+}
+
+# A memory's planned advance, by its name within the lane (u_sym, u_desc0)
+proc memory_clock_advance {name} {
+  if {[regexp {\.(u_[a-z]+[0-9]*)\.u_mem$} $name -> memory] && [dict exists $::memory_clock_advances $memory]} {
+    return [dict get $::memory_clock_advances $memory]
+  }
+  return $::memory_clock_advance
 }
 
 # The keep-out is the floorplan's only placement blockage.

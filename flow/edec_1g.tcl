@@ -13,3 +13,16 @@ set level_kit_dir build/kit_update
 # detailed routing takes from the estimate (8 to 20 ps in the functional
 # ECO's runs on the same kit).
 set setup_margin 20
+
+# Memory clocks come from copies of the lane's clock gate beside each memory,
+# so the lane's gated tree carries its registers alone. On the first routed
+# try with copies the symbol leg was each lane's worst (49 to 70 ps at 30 ps
+# of symbol advance), the peek path 8 to 13 ps better and lane 3's compare leg
+# next (61 ps), while the context leg kept 112 ps or more. So the symbol
+# memories take 40 ps and the descriptor memories 90 ps, which the context
+# leg pays. The history memories keep the released 70 ps. Buffers down to x4
+# serve the copies' feeds, because lane 0's symbol memory stood 57 ps early
+# behind the weakest x8.
+set memory_clock_gates 1
+set memory_clock_advances {u_sym 40 u_desc0 90 u_desc1 90}
+set memory_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

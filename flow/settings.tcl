@@ -127,6 +127,11 @@ set memory_clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75
 # The memories are clocked this much ahead of their leaf's registers at the
 # slow corner (about 44 ps at fast), which covers the write inputs' hold.
 set memory_clock_advance 70
+# advances by memory (u_sym, u_desc0 and so on) where a level plans them apart
+set memory_clock_advances {}
+# Each memory is clocked by a copy of its lane's clock gate beside it, on
+# the gate's enable, instead of a buffer on the lane's gated clock.
+set memory_clock_gates 0
 set clock_max_skew 30
 # The tree aims at this slew at the slow corner, which leaves about 40 ps at
 # typical, where the limit of 60 ps applies.
