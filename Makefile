@@ -189,6 +189,24 @@ eco-loops: $(ECO_LOOPS_BASELINE)/synth.v $(foreach stage,$(ECO_LOOPS_STAGES),$(E
 	python3 scripts/withdrawn_cells.py --baseline $(ECO_LOOPS_BASELINE) --eco $(ECO_LOOPS_ECO) \
 	  --out $(ECO_LOOPS_DIR)/withdrawn_cells.txt 2>&1 | tee $(ECO_LOOPS_DIR)/withdrawn_cells.log
 
+# The same legs on a placed database before routing (place, clock_tree or
+# repair), with placement parasitics at the level's own RC. Before the trees
+# the clocks are ideal and the memories carry the planned advance. The target
+# has no prerequisites so that it never starts the flow, and the script stops
+# on a missing database. make edec-1g-loops-placed runs it for edec_1g.
+LOOPS_STAGE := place
+LOOPS_PLACED_DIR = $(BUILD_DIR)/loops_$(LOOPS_STAGE)
+
+.PHONY: loops-placed
+loops-placed:
+	mkdir -p $(LOOPS_PLACED_DIR)
+	rm -f $(LOOPS_PLACED_DIR)/*.txt
+	for check in setup hold; do \
+	  LOOP_CHECK=$$check LOOP_RC=$(LOOPS_STAGE) LOOP_OUT=$(LOOPS_PLACED_DIR) LOOP_KIT= LOOP_BEFORE= \
+	    LOOP_DATABASE=$(BUILD_DIR)/$(LOOPS_STAGE).odb LOOP_SPEF=placement \
+	    $(LAYOUT) scripts/eco_loops.tcl 2>&1 | tee $(LOOPS_PLACED_DIR)/$$check.log; \
+	done
+
 # checks
 
 include flow/test.mk

@@ -28,7 +28,10 @@ proc need_file {path} {
 set check [setting LOOP_CHECK]
 set rc [setting LOOP_RC]
 set database [need_file [setting LOOP_DATABASE]]
-set spef [need_file [setting LOOP_SPEF]]
+set spef [setting LOOP_SPEF]
+if {$spef ne "placement"} {
+  need_file $spef
+}
 set out_dir [setting LOOP_OUT]
 set kit_update_dir [setting LOOP_KIT none]
 switch $check {
@@ -57,9 +60,11 @@ if {$kit_update_dir ne "none"} {
     }
   }]
   set rules [need_file [file join $kit_update_dir rcx_patterns.rules]]
+  set layer_rc [need_file [file join $kit_update_dir setRC.tcl]]
 } else {
   set libs [lmap lib $libs { need_file $lib }]
   set rules [need_file $rc_rules]
+  set layer_rc [need_file $layer_rc_script]
 }
 file mkdir $out_dir
 set label ${rc}_$check
@@ -73,27 +78,51 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_db $database
-read_spef $spef
 
-# A driver that the SPEF misses times as a bare pin, which flatters the
-# path, so only drivers without loads may go unannotated.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set unannotated 0
-foreach line [split $annotation \n] {
-  if {![regexp {^\s+(\S+)$} $line -> name]} continue
-  set driver [expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
-  set net [get_nets -quiet -of_objects $driver]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-    incr unannotated
-    puts "unannotated driver with loads: $name"
+if {$spef ne "placement"} {
+  read_spef $spef
+
+  # A driver that the SPEF misses times as a bare pin, which flatters the
+  # path, so only drivers without loads may go unannotated.
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set unannotated 0
+  foreach line [split $annotation \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set driver [expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+      incr unannotated
+      puts "unannotated driver with loads: $name"
+    }
+  }
+  if {$unannotated > 0} {
+    fail "$spef leaves $unannotated loaded drivers of $database without parasitics"
+  }
+  set clocks propagated
+} else {
+  # The flow's procedures take a build folder, which nothing here writes to.
+  if {![info exists ::env(BUILD_DIR)] || $::env(BUILD_DIR) eq ""} {
+    set ::env(BUILD_DIR) $out_dir
+  }
+  source flow/common.tcl
+  set layer_rc_script $layer_rc
+  set_layer_settings
+
+  # Before the trees every clock port drives its gates and registers itself,
+  # and behind them a tree buffer or inverter alone.
+  set clocks propagated
+  foreach port {core_clk fab_clk} {
+    foreach iterm [[[ord::get_db_block] findNet $port] getITerms] {
+      if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set clocks ideal
+      }
+    }
   }
 }
-if {$unannotated > 0} {
-  fail "$spef leaves $unannotated loaded drivers of $database without parasitics"
-}
 
-# The port budgets in the SDC take their reference from the propagated tree.
-set ::clock_tree_built 1
+# The port budgets in the SDC take their reference from the propagated tree,
+# and on ideal clocks from the clock pin.
+set ::clock_tree_built [expr {$clocks eq "propagated"}]
 set sdc_log [file join $out_dir sdc_$label.log]
 log_begin $sdc_log
 read_sdc $sdc
@@ -104,7 +133,14 @@ close $handle
 if {$sdc_warnings > 0} {
   fail "$sdc raised $sdc_warnings warnings, see $sdc_log"
 }
-set_propagated_clock [all_clocks]
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+} else {
+  plan_memory_clocks
+}
+if {$spef eq "placement"} {
+  estimate_parasitics -placement
+}
 
 set scenes [sta::scenes]
 if {[llength $scenes] != 1} {
@@ -115,8 +151,9 @@ set scene [lindex $scenes 0]
 # The loop's four cycles: the context and cluster into the descriptor
 # address, the compare into the symbol address, the symbol into the hybrid
 # registers, and the value into the queue and the window. The context leg
-# takes any start, so that the table bus is among them.
-set legs {context compare symbol value}
+# takes any start, so that the table bus is among them. The peek leg is the
+# compare's other start, the registered head bits into the symbol address.
+set legs {context compare peek symbol value}
 
 proc leg_pins {lane leg} {
   set lane_data [get_pins -quiet u_lane$lane.*/D]
@@ -127,6 +164,10 @@ proc leg_pins {lane leg} {
     }
     compare {
       set from [get_pins -quiet u_lane$lane.u_desc*.u_mem/rd_out*]
+      set to [get_pins -quiet u_lane$lane.u_sym.u_mem/addr_in*]
+    }
+    peek {
+      set from [get_pins -quiet u_lane$lane.head_bits*/* -filter "direction == output"]
       set to [get_pins -quiet u_lane$lane.u_sym.u_mem/addr_in*]
     }
     symbol {
@@ -346,30 +387,33 @@ if {$check eq "setup"} {
   lappend lines [list bins [dict get $rows bins]]
 }
 
-# The SPEF is extracted again with the rules that name its RC, and the
-# figures must come out the same, so that a stale or swapped SPEF stops here.
-set check_spef [file join $out_dir rules_check_$label.spef]
-extract_parasitics -ext_model_file $rules
-write_spef $check_spef
-read_spef $check_spef
-file delete $check_spef
-if {$check eq "setup"} {
-  set again [loop_rows]
-  dict for {key row} $rows {
-    set before [dict get $row slack]
-    set after [dict get $again $key slack]
+# On a routed database the SPEF is extracted again with the rules that name
+# its RC, and the figures must come out the same, so that a stale or swapped
+# SPEF stops here. A placed database has no wires to extract.
+if {$spef ne "placement"} {
+  set check_spef [file join $out_dir rules_check_$label.spef]
+  extract_parasitics -ext_model_file $rules
+  write_spef $check_spef
+  read_spef $check_spef
+  file delete $check_spef
+  if {$check eq "setup"} {
+    set again [loop_rows]
+    dict for {key row} $rows {
+      set before [dict get $row slack]
+      set after [dict get $again $key slack]
+      if {abs($before - $after) > 0.1} {
+        fail "lane [lindex $key 0] [lindex $key 1]: $before ps from $spef, $after ps extracted with $rules"
+      }
+    }
+  } else {
+    set before [dict get $rows worst slack]
+    set after [dict get [worst_scan_path "" [scan_pins]] slack]
     if {abs($before - $after) > 0.1} {
-      fail "lane [lindex $key 0] [lindex $key 1]: $before ps from $spef, $after ps extracted with $rules"
+      fail "scan hold: $before ps from $spef, $after ps extracted with $rules"
     }
   }
-} else {
-  set before [dict get $rows worst slack]
-  set after [dict get [worst_scan_path "" [scan_pins]] slack]
-  if {abs($before - $after) > 0.1} {
-    fail "scan hold: $before ps from $spef, $after ps extracted with $rules"
-  }
+  puts "$spef matches a new extraction with $rules"
 }
-puts "$spef matches a new extraction with $rules"
 
 set handle [open $figures_file w]
 puts $handle "# $label: $database, $spef, $sdc"
@@ -380,7 +424,11 @@ close $handle
 
 # report
 puts ""
-puts "$label: [file tail $database] with [file tail $spef], $sdc"
+if {$spef ne "placement"} {
+  puts "$label: [file tail $database] with [file tail $spef], $sdc"
+} else {
+  puts "$label: [file tail $database] with placement parasitics and $clocks clocks, $sdc"
+}
 if {$check eq "setup"} {
   puts [format "%-4s %-7s %8s %8s %8s %6s %5s %8s %8s %6s  %s" \
     lane leg slack arrival logic levels hold hold_ps wire_ps wire% "from -> to"]
