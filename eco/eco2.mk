@@ -82,6 +82,14 @@ eco2-loops: $(ECO_DIR)/final.odb $(ECO_VIEW_DIR)/edec_slow.lib $(ECO_VIEW_DIR)/e
 	    $(call layout_level,$(ECO2_LOOPS_DIR)) scripts/eco_loops.tcl 2>&1 | tee $(ECO2_LOOPS_DIR)/after_$$check.log; \
 	done
 
+# The clock report on the ECO's database, timed with the updated kit's
+# Liberty as its views are.
+.PHONY: eco2-clock-report
+eco2-clock-report: $(ECO2_DIR)/final.odb $(foreach corner,$(CORNERS),$(ECO2_VIEW_DIR)/edec_$(corner).lib) scripts/clock_report.tcl
+	{ status=0; for corner in $(CORNERS); do \
+	    CLOCK_CORNER=$$corner CLOCK_KIT=$(KIT_UPDATE_DIR) $(call layout_level,$(ECO2_DIR)) scripts/clock_report.tcl || status=1; \
+	  done; exit $$status; } 2>&1 | tee $(ECO2_DIR)/clock_report.log
+
 # The ECO check against the kit update's final database at the functional
 # ECO's allowance of 1 %, and its bad-input test at that allowance.
 .PHONY: check-eco2 check-eco2-test

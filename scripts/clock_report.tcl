@@ -14,6 +14,19 @@ set slew_corner typical
 set port_share 0.05
 set port_window 30.0
 
+# An ECO level is timed with the updated kit's Liberty, as its views are.
+if {[info exists ::env(CLOCK_KIT)] && $::env(CLOCK_KIT) ne ""} {
+  set kit_libs [file join $::env(CLOCK_KIT) lib]
+  if {![file isdirectory $kit_libs]} {
+    puts "FAIL $kit_libs is missing"
+    exit 1
+  }
+  set libs [lmap lib $libs {
+    set copy [file join $kit_libs [file tail $lib]]
+    expr {[file exists $copy] ? $copy : $lib}
+  }]
+}
+
 foreach file [list $database $spef] {
   if {![file exists $file]} {
     puts "FAIL $file is missing"
@@ -95,6 +108,8 @@ proc port_registers {clock} {
 }
 
 puts "Clock trees at $corner, [file tail $database] with [file tail $spef]"
+set clock_latencies {}
+set port_skews {}
 foreach clock {core_clk fab_clk} {
   set period [get_property [get_clocks $clock] period]
   set latencies {}
@@ -114,6 +129,7 @@ foreach clock {core_clk fab_clk} {
     result "$clock registers" 0 "no register has a propagated latency"
     continue
   }
+  dict set clock_latencies $clock $latencies
   lassign [stats [dict values $latencies]] earliest mean latest
   puts [format "     %-34s %d registers" "$clock sinks" [dict size $latencies]]
   puts [format "     %-34s %.1f ps mean, %.1f to %.1f ps" "$clock insertion delay" $mean $earliest $latest]
@@ -142,9 +158,11 @@ foreach clock {core_clk fab_clk} {
   set worst 0.0
   set worst_pin ""
   set port_pins [port_registers $clock]
+  set port_latencies {}
   foreach pin $port_pins {
     set name [get_full_name $pin]
     if {![dict exists $latencies $name]} continue
+    lappend port_latencies [dict get $latencies $name]
     set offset [expr {abs([dict get $latencies $name] - $mean)}]
     if {$offset > $worst} {
       set worst $offset
@@ -153,6 +171,89 @@ foreach clock {core_clk fab_clk} {
   }
   result "$clock port registers" [expr {$worst <= $window}] \
     [format "%d registers, farthest %.1f ps from the mean at %s (at most %.1f)" [llength $port_pins] $worst $worst_pin $window]
+  dict set port_skews $clock $port_latencies
+}
+
+# Worst hold slack of a pin over both edges, empty where it has no check
+proc hold_slack {pin} {
+  set rise [get_property $pin slack_min_rise]
+  set fall [get_property $pin slack_min_fall]
+  if {$rise eq "" || $fall eq "" || min($rise, $fall) > 1e6} {
+    return ""
+  }
+  return [expr {min($rise, $fall)}]
+}
+
+# lane memories against their lane's registers
+set memories {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memories [$inst getName]
+  }
+}
+set lane_clock core_clk
+set lane_latencies [expr {[dict exists $clock_latencies $lane_clock] ? [dict get $clock_latencies $lane_clock] : {}}]
+puts "Lane memories at $corner on $lane_clock (ps): the advance is the lane registers' mean arrival less the memory's"
+puts [format "     %-26s %8s %8s %8s  %s" memory arrival advance hold "worst hold at"]
+foreach lane {0 1 2 3} {
+  set unit u_lane$lane
+
+  set arrivals {}
+  set missing 0
+  foreach pin [register_pins $lane_clock] {
+    set name [get_full_name $pin]
+    if {![string match $unit.* $name]} continue
+    if {[dict exists $lane_latencies $name]} {
+      lappend arrivals [dict get $lane_latencies $name]
+    } else {
+      incr missing
+    }
+  }
+  if {[llength $arrivals] == 0 || $missing > 0} {
+    result "$unit registers" 0 "[llength $arrivals] with a clock arrival, $missing without"
+    continue
+  }
+  lassign [stats $arrivals] earliest mean latest
+  puts [format "     %-26s %d, mean %.1f ps, skew %.1f ps (%.1f to %.1f)" "$unit registers" \
+    [llength $arrivals] $mean [expr {$latest - $earliest}] $earliest $latest]
+
+  set lane_memories [lsort [lsearch -all -inline -glob $memories $unit.*]]
+  if {[llength $lane_memories] != 5} {
+    result "$unit memories" 0 "[llength $lane_memories] found, 5 expected: $lane_memories"
+  }
+  foreach memory $lane_memories {
+    set arrival [latency $lane_clock [get_pins $memory/clk]]
+    if {$arrival eq ""} {
+      result "$memory clock" 0 "no clock arrival at its clk pin"
+      continue
+    }
+    set worst ""
+    set worst_pin ""
+    foreach pin [get_pins $memory/* -filter "direction == input"] {
+      if {[get_property $pin name] eq "clk"} continue
+      set slack [hold_slack $pin]
+      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+        set worst_pin [get_property $pin name]
+      }
+    }
+    if {$worst eq ""} {
+      result "$memory hold" 0 "no input pin has a hold check"
+      continue
+    }
+    puts [format "     %-26s %8.1f %8.1f %8.1f  %s" $memory $arrival [expr {$mean - $arrival}] $worst $worst_pin]
+  }
+}
+
+foreach clock {core_clk fab_clk} {
+  set port_latencies [expr {[dict exists $port_skews $clock] ? [dict get $port_skews $clock] : {}}]
+  if {[llength $port_latencies] == 0} {
+    result "$clock port register skew" 0 "no port register has a clock arrival"
+    continue
+  }
+  lassign [stats $port_latencies] earliest mean latest
+  puts [format "     %-34s %.1f ps, %d registers from %.1f to %.1f ps" "$clock port register skew" \
+    [expr {$latest - $earliest}] [llength $port_latencies] $earliest $latest]
 }
 
 if {$failures > 0} {
