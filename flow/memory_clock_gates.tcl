@@ -8,7 +8,8 @@
 # so the long wire to the memory hangs on that buffer alone. Of the gate's
 # clock net and the nets above it, through buffers, the net and buffer size
 # whose arrival comes nearest to the lane's registers less the memory's
-# advance, within the tree's slew, are kept.
+# advance, within the tree's slew, are kept. The copy is the smallest gate
+# that drives the memory's clock pin within that slew.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -44,6 +45,7 @@ proc clock_slew {inst pin_name} {
 }
 
 set memory_buffer_masters [lmap name $memory_clock_buffers { [ord::get_db] findMaster $name }]
+set memory_gate_masters [lmap name $memory_clock_gate_cells { [ord::get_db] findMaster $name }]
 set memory_gates {}
 dict for {name net_name} $memory_clocks {
   set memory [$block findInst $name]
@@ -70,7 +72,8 @@ dict for {name net_name} $memory_clocks {
   lassign [[$memory findITerm clk] getAvgXY] placed pin_x pin_y
   set box [$memory getBBox]
   set copy_width [micron [[$copy getMaster] getWidth]]
-  if {$pin_x >= [$box xMax]} {
+  # Pins sit on the memory's west or east edge, by its orientation.
+  if {$pin_x - [$box xMin] > [$box xMax] - $pin_x} {
     set x [expr {[micron $pin_x] + $macro_halo}]
   } else {
     set x [expr {[micron $pin_x] - $macro_halo - $copy_width}]
@@ -98,7 +101,22 @@ dict for {name net_name} $memory_clocks {
     if {[llength [$feed getBTerms]] > 0} break
   }
 
-  estimate_parasitics -placement
+  # the smallest gate that drives the memory's clock pin within the slew
+  $input connect [lindex $feeds 0]
+  $buffer setLocation {*}[[driver [lindex $feeds 0]] getLocation]
+  set gate_master ""
+  foreach candidate $memory_gate_masters {
+    $copy swapMaster $candidate
+    estimate_parasitics -placement
+    if {[clock_slew $memory clk] <= $clock_max_slew} {
+      set gate_master $candidate
+      break
+    }
+  }
+  if {$gate_master eq ""} {
+    stop_flow "no gate copy drives the clock pin of $name within $clock_max_slew ps"
+  }
+
   set register_arrival [mean_arrival $registers]
   set advance [memory_clock_advance $name]
   set target [expr {$register_arrival - $advance}]
@@ -112,14 +130,14 @@ dict for {name net_name} $memory_clocks {
       $buffer swapMaster $master
       estimate_parasitics -placement
       set error [expr {abs([clock_arrival $memory clk] - $target)}]
-      if {$error < $best_error && [clock_slew $copy CLK] <= $clock_max_slew && [clock_slew $memory clk] <= $clock_max_slew} {
+      if {$error < $best_error && [clock_slew $copy CLK] <= $memory_feed_max_slew} {
         set best [list $feed $master]
         set best_error $error
       }
     }
   }
   if {$best eq ""} {
-    stop_flow "no feed of $name keeps the clock slew within $clock_max_slew ps"
+    stop_flow "no feed of $name keeps the clock slew within $memory_feed_max_slew ps"
   }
   lassign $best feed master
   $input disconnect
@@ -129,8 +147,8 @@ dict for {name net_name} $memory_clocks {
   estimate_parasitics -placement
   set arrival [clock_arrival $memory clk]
   set register_arrival [mean_arrival $registers]
-  puts [format "  %-26s %-18s on %-28s %6.1f ps, lane registers %6.1f ps, advance %5.1f ps (planned %s)" \
-    $name [$master getName] [$feed getName] $arrival $register_arrival \
+  puts [format "  %-26s %-18s %-18s on %-28s %6.1f ps, lane registers %6.1f ps, advance %5.1f ps (planned %s)" \
+    $name [$gate_master getName] [$master getName] [$feed getName] $arrival $register_arrival \
     [expr {$register_arrival - $arrival}] $advance]
   dict set memory_gates $name $copy
 }

@@ -132,6 +132,10 @@ set memory_clock_advances {}
 # Each memory is clocked by a copy of its lane's clock gate beside it, on
 # the gate's enable, instead of a buffer on the lane's gated clock.
 set memory_clock_gates 0
+# A copy's feed may run to 80 ps at SS, about 55 ps at typical, because its
+# long wire ends on one clock pin.
+set memory_feed_max_slew 80
+set memory_clock_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set clock_max_skew 30
 # The tree aims at this slew at the slow corner, which leaves about 40 ps at
 # typical, where the limit of 60 ps applies.
