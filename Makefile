@@ -291,16 +291,18 @@ equivalence-placed: $(BUILD_DIR)/place.v $(BUILD_DIR)/synth.v
 equivalence-placed-test: $(BUILD_DIR)/place_fault.v $(BUILD_DIR)/synth.v
 	$(EQUIVALENCE_PLACED_TEST) $(BUILD_DIR)/place_fault.v 2>&1 | tee $(BUILD_DIR)/equivalence_placed_test.log
 
-# Everything from a clean checkout, the baseline and the ECO, both sign-off
-# runs, then the project's own checks. The scan and reset simulations are
-# required targets, and the committed pin tables must match the layout.
-# SIGNOFF_FLAGS=--release holds both runs to the release bars.
+# Everything from a clean checkout: the four levels (the baseline, both ECOs
+# and the 1 GHz grade), their sign-off runs, then the project's own checks.
+# The scan and reset simulations are required targets, and the committed pin
+# tables must match the layout. SIGNOFF_FLAGS=--release holds every run to
+# the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: gds views eco eco2
+signoff: gds views eco eco2 edec-1g
 	signoff run signoff/edec.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/edec_eco.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/edec_eco2.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/edec_1g.toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks check-final clock-report reset-sim check-eco check-eco-test check-eco-test-final decap-report eco-loops
 	$(MAKE) views-check
 	$(MAKE) views-check VIEWS_BUILD=$(ECO_DIR)
@@ -310,6 +312,7 @@ signoff: gds views eco eco2
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/final_sim.v SCAN_CHAINS=$(BUILD_DIR)/restitch_chains.txt
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_DIR)/final_sim.v SCAN_CHAINS=$(BUILD_DIR)/restitch_chains.txt
 	$(MAKE) eco2-checks
+	$(MAKE) edec-1g-checks
 
 clean:
 	rm -rf $(BUILD_DIR)
