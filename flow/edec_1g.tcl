@@ -14,6 +14,11 @@ set level_kit_dir build/kit_update
 # ECO's runs on the same kit).
 set setup_margin 20
 
+# Synthesis folds constants across unit borders, so that no cell is left with
+# a constant output. Our timer gives such a cell no slew, while sign-off times
+# it (the kit-update ECO sized 35 of them up).
+set synth_border_constants 1
+
 # Memory clocks come from copies of the lane's clock gate beside each memory,
 # so the lane's gated tree carries its registers alone. On the first routed
 # try with copies the symbol leg was each lane's worst (49 to 70 ps at 30 ps

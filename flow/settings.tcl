@@ -58,6 +58,12 @@ set dont_use_cells {
 # Scan flops come from the swap after the floorplan.
 set synth_dont_use_cells [concat $dont_use_cells {SDF*_ASAP7_75t_*}]
 
+# The released levels' units keep the ports of the RTL, so a constant stops at
+# a unit border and the logic behind it stays (status fields, the scratch
+# inputs of lanes 1 to 3). At 1 synthesis folds such constants into the unit
+# that reads them.
+set synth_border_constants 0
+
 # thresholds
 set fast_vt_suffix _SL
 set fast_vt_max_share 0.32
