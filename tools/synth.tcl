@@ -17,9 +17,23 @@ set_design_rules -same_polarity
 # Units keep their borders, so that cells carry their unit's name. The
 # synchronizer is the only module kept below them, which tells its flops apart
 # in the flat netlist and keeps them out of the scan chains.
-set_keep_hierarchy -in_place edec_packet edec_table edec_lane edec_output edec_sync
+set kept_modules {edec_packet edec_table edec_lane edec_output edec_sync}
+if {$synth_border_constants} {
+  # Without -in_place a unit may lose ports, so its constant inputs and
+  # outputs are folded into the logic on either side.
+  set_keep_hierarchy {*}$kept_modules
+  set_tie_cells -per_port
+} else {
+  set_keep_hierarchy -in_place {*}$kept_modules
+}
 
 read_sdc -read_dir /opt/signoff $flow_sdc
+
+# Lanes 1 to 3 read no scratch data, and their unread output would take the
+# read select flop with it, which set_keep_registers keeps in place.
+if {$synth_border_constants} {
+  set_dont_touch [get_cells u_lane*/u_copy.read_select*]
+}
 
 # Enables of 16 bits and more get a clock gate; the scan swap ties SE to scan_en.
 set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 16
