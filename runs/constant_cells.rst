@@ -146,18 +146,22 @@ Netlist                         Cells    Every input constant
 ``build/edec_eco/final.v``      366      35
 ``build/edec_eco2/synth.v``     511      183
 ``build/edec_eco2/final.v``     386      47
-``edec_1g`` synthesis, before   512      182
+``build/edec_1g/synth.v``       512      182
+``build/edec_1g/final.v``       366      36
 ``edec_1g`` synthesis, after    0        0
 =============================== ======== =====================
 
 The ECO of the kit update sized its 35 cells up but left them in place, so
-``build/edec_eco/final.v`` still holds them.
+``build/edec_eco/final.v`` still holds them. The ``edec_1g`` layout in the
+build folder was made from the synthesis before the change (its ``synth.v``
+has the same bytes as our run before the change), so it holds them too.
 
 Open
 ----
 
-* The layout of ``edec_1g`` was not run, so its routed netlist is unchecked.
-  Repair may still buffer a tie cell's net, which the check would report.
+* The layout of ``edec_1g`` was not run from the new synthesis, so its routed
+  netlist is unchecked. Repair may still buffer a tie cell's net, which the
+  check would report.
 * The units' ports in ``edec_1g`` differ from the RTL where constants were
   folded (lanes 1 to 3 have no scratch ports). Nothing in the flow names
   those ports, but a check that compares units by their ports would see it.
