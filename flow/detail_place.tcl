@@ -22,5 +22,10 @@ foreach net_name {VDD VSS} {
 estimate_parasitics -placement
 report_design_area
 report_cells_by_unit
-write_figures place
+set scan_enable_figures {}
+if {$scan_enable_tree} {
+  source flow/scan_enable_tree.tcl
+  set scan_enable_figures [scan_enable_summary]
+}
+write_figures place $scan_enable_figures
 save_stage place

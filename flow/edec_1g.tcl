@@ -31,3 +31,6 @@ set synth_border_constants 1
 set memory_clock_gates 1
 set memory_clock_advances {u_sym 40 u_desc0 90 u_desc1 90}
 set memory_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# The scan enable gets a planned tree at placement.
+set scan_enable_tree 1

@@ -126,9 +126,17 @@ foreach region [$block getRegions] {
 # Every port that switches gets a buffer of its own.
 estimate_parasitics -placement
 buffer_ports
+set scan_enable_figures {}
+if {$scan_enable_tree} {
+  source flow/scan_enable_tree.tcl
+  build_scan_enable_tree
+}
 repair_design
 connect_supplies
 
 report_design_area
-write_figures global_place
+if {$scan_enable_tree} {
+  set scan_enable_figures [scan_enable_summary]
+}
+write_figures global_place $scan_enable_figures
 save_stage global_place

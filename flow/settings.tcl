@@ -119,6 +119,8 @@ set place_density 0.60
 set region_margin 4.0
 set north_band_gap 2.0
 set setup_margin 25
+# 1 has placement build the scan enable's buffer tree by plan, not by repair
+set scan_enable_tree 0
 # Most scan links (QN straight into the next SI) start 5 to 20 ps over hold at
 # FF, so each point of hold margin costs hundreds of delay cells. 15 ps covers
 # the 4 ps that routing takes and leaves 9 ps at sign-off for a top's timing.
