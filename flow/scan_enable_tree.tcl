@@ -50,9 +50,8 @@ proc scan_enable_centroid {items} {
   return [list $x $y]
 }
 
-# A point on a memory or its halo moves to the nearest free edge, so that
-# detailed placement has a short way to a row.
-proc scan_enable_clear_point {x y} {
+# halo box of the memory that covers a point (dbu), or nothing
+proc scan_enable_memory_at {x y} {
   set halo [dbu $::macro_halo]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -61,18 +60,38 @@ proc scan_enable_clear_point {x y} {
     set east [expr {[$box xMax] + $halo}]
     set south [expr {[$box yMin] - $halo}]
     set north [expr {[$box yMax] + $halo}]
-    if {$x <= $west || $x >= $east || $y <= $south || $y >= $north} continue
-    set moves [list [list [expr {$x - $west}] $west $y] [list [expr {$east - $x}] $east $y] \
-      [list [expr {$y - $south}] $x $south] [list [expr {$north - $y}] $x $north]]
-    set core [[ord::get_db_block] getCoreArea]
-    foreach move [lsort -real -index 0 $moves] {
-      lassign $move distance new_x new_y
-      if {$new_x > [$core xMin] && $new_x < [$core xMax] && $new_y > [$core yMin] && $new_y < [$core yMax]} {
-        return [scan_enable_clear_point $new_x $new_y]
-      }
+    if {$x > $west && $x < $east && $y > $south && $y < $north} {
+      return [list $west $south $east $north]
     }
   }
-  return [list $x $y]
+  return {}
+}
+
+# A point on a memory or its halo moves to the nearest free spot straight
+# west, east, south or north, past abutting memories, so that detailed
+# placement has a short way to a row.
+proc scan_enable_clear_point {x y} {
+  if {[scan_enable_memory_at $x $y] eq ""} {
+    return [list $x $y]
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set best {}
+  foreach {axis side} {0 0 0 2 1 1 1 3} {
+    set point [list $x $y]
+    while {[set box [scan_enable_memory_at {*}$point]] ne ""} {
+      lset point $axis [expr {[lindex $box $side] + ($side < 2 ? -1 : 1)}]
+    }
+    lassign $point new_x new_y
+    if {$new_x <= [$core xMin] || $new_x >= [$core xMax] || $new_y <= [$core yMin] || $new_y >= [$core yMax]} continue
+    set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $new_x $new_y]
+    }
+  }
+  if {$best eq ""} {
+    stop_flow "no free spot near [micron $x] [micron $y] for a scan enable buffer"
+  }
+  return [lrange $best 1 2]
 }
 
 # one buffer of the tree at a point (dbu), driving a new net of its own name
@@ -179,16 +198,18 @@ proc scan_enable_size {leaves} {
 # The port's buffer drives a trunk in each region, through feeds on the long
 # run east. Each trunk drives branches where it has more children than
 # fanout, and leaves of at most leaf_sinks SE pins. On the placement estimate
-# (32 ohm/um) a buffer drives about reach um of wire each way at speed.
+# (32 ohm/um on the updated kit) a buffer drives about reach um of wire each way at speed.
 #
 # The scan enable's budget is tight: its input delay is 40% of the fabric
-# period (500 ps), and the paths to core registers are bounded by the core
-# period, so the tree has about 450 ps at SS for up to seven levels. The
-# leaves are sized for the slew target, and every buffer above them is the
-# fast threshold's largest (about 40 cells), which gained some 40 ps over the
-# same cell at the low-leakage threshold.
-proc build_scan_enable_tree {{leaf_sinks 40} {fanout 12} {reach 70.0} {slew 100.0}
-    {leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}}
+# period (500 ps) after the fabric clock's mean arrival, and the paths to
+# core registers are bounded by the core period without clock latency, so
+# the tree has about 330 ps at SS behind the clock trees. Hence the fast
+# threshold throughout, leaves of 32 pins and a slew target of 50 ps (the SE
+# pin's setup time grows by some 20 ps from 20 to 50 ps of slew), which
+# together gained about 60 ps on the worst path over low-leakage cells with
+# leaves of 40 pins at 100 ps.
+proc build_scan_enable_tree {{leaf_sinks 32} {fanout 12} {reach 80.0} {slew 50.0}
+    {leaf_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}}
     {spine_buffer BUFx16f_ASAP7_75t_SL}} {
   global scan_enable_leaf_sinks scan_enable_fanout scan_enable_reach scan_enable_slew
   global scan_enable_leaf_buffers scan_enable_spine_buffer dont_use_cells
