@@ -163,6 +163,8 @@ if {$level_settings ne ""} {
   source $level_settings
 }
 if {$level_kit_dir ne ""} {
+  # The equivalence checker opens no path through a symbolic link.
+  set level_kit_dir [file normalize $level_kit_dir]
   proc level_kit_view {path} {
     set copy [file join $::level_kit_dir lib [file tail $path]]
     if {[file exists $copy]} {
