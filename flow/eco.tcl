@@ -13,9 +13,9 @@ proc updated_view {path} {
 }
 set slow_libs [lmap lib $slow_libs { updated_view $lib }]
 set fast_libs [lmap lib $fast_libs { updated_view $lib }]
-set layer_rc_script [file join $kit_update_dir setRC.tcl]
+set update_rc_script [file join $kit_update_dir setRC.tcl]
 set rc_rules [file join $kit_update_dir rcx_patterns.rules]
-foreach file [list $layer_rc_script $rc_rules] {
+foreach file [list $update_rc_script $rc_rules] {
   if {![file exists $file]} {
     stop_flow "$file is missing; run scripts/kit_update.py first"
   }
@@ -27,7 +27,7 @@ read_db [file join $baseline_dir final.odb]
 set_layer_settings
 # The kit's layer RC that set_layer_settings reads gives way to the update,
 # and the clock estimate is set again after it.
-source $layer_rc_script
+source $update_rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1
 read_constraints $flow_sdc

@@ -13,12 +13,12 @@ proc updated_view {path} {
 }
 set slow_libs [lmap lib $slow_libs { updated_view $lib }]
 set fast_libs [lmap lib $fast_libs { updated_view $lib }]
-set layer_rc_script [file join $kit_update_dir setRC.tcl]
+set update_rc_script [file join $kit_update_dir setRC.tcl]
 set rc_rules [file join $kit_update_dir rcx_patterns.rules]
 set start_dir $::env(ECO2_START)
 set patch_file $::env(ECO2_PATCH)
 set chains_file $::env(ECO2_CHAINS)
-foreach file [list $layer_rc_script $rc_rules $patch_file $chains_file [file join $start_dir final.odb]] {
+foreach file [list $update_rc_script $rc_rules $patch_file $chains_file [file join $start_dir final.odb]] {
   if {![file exists $file]} {
     stop_flow "$file is missing"
   }
@@ -27,7 +27,7 @@ foreach file [list $layer_rc_script $rc_rules $patch_file $chains_file [file joi
 read_kit
 read_db [file join $start_dir final.odb]
 set_layer_settings
-source $layer_rc_script
+source $update_rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1
 read_constraints $flow_sdc

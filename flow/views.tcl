@@ -7,7 +7,7 @@ set libs [dict get [list slow $slow_libs typical $typical_libs fast $fast_libs] 
 set view_dir [file join $build_dir views]
 
 # An ECO's views are timed with the updated kit's Liberty and extraction rules.
-set layer_rc_script ""
+set update_rc_script ""
 if {[info exists ::env(KIT_UPDATE_DIR)]} {
   set kit_update_dir $::env(KIT_UPDATE_DIR)
   set libs [lmap lib $libs {
@@ -15,8 +15,8 @@ if {[info exists ::env(KIT_UPDATE_DIR)]} {
     expr {[file exists $copy] ? $copy : $lib}
   }]
   set rc_rules [file join $kit_update_dir rcx_patterns.rules]
-  set layer_rc_script [file join $kit_update_dir setRC.tcl]
-  foreach file [list $rc_rules $layer_rc_script] {
+  set update_rc_script [file join $kit_update_dir setRC.tcl]
+  foreach file [list $rc_rules $update_rc_script] {
     if {![file exists $file]} {
       stop_flow "$file is missing"
     }
@@ -34,8 +34,8 @@ foreach lib $libs {
 }
 read_db [file join $build_dir final.odb]
 set_layer_settings
-if {$layer_rc_script ne ""} {
-  source $layer_rc_script
+if {$update_rc_script ne ""} {
+  source $update_rc_script
 }
 set ::clock_tree_built 1
 read_constraints [file join $view_dir edec.sdc]
