@@ -40,8 +40,8 @@ edec-1g-loops: edec-1g $(KIT_UPDATE_DIR)/setRC.tcl scripts/eco_loops.tcl
 # The level's own checks after its sign-off run: the floorplan on the placed
 # and final layout, the clock report at three corners, both equivalence
 # proofs, the hold cells, the views in a two-copy top, the scan shift through
-# every chain and the reset simulation of its final netlist, the loop legs and
-# the picture.
+# every chain and the reset simulation of its final netlist, no cell with a
+# constant output, the loop legs and the picture.
 .PHONY: edec-1g-checks
 edec-1g-checks: edec-1g
 	$(EDEC_1G_MAKE) check-floorplan check-final clock-report equivalence equivalence-placed equivalence-placed-test hold-report
@@ -50,5 +50,6 @@ edec-1g-checks: edec-1g
 	  SCAN_NETLIST=$(EDEC_1G_DIR)/final_sim.v SCAN_CHAINS=$(EDEC_1G_DIR)/restitch_chains.txt
 	$(MAKE) reset-sim BUILD_DIR=$(EDEC_1G_DIR)/reset_netlist RTL_FILES="$(BUILD_DIR)/cell_models.v $(EDEC_1G_DIR)/final_sim.v" \
 	  SIMULATE_TOP="$(SIMULATE_GATES_TOP)" RESET_SIM_ARGS=+stitched
+	python3 scripts/constant_cells.py $(EDEC_1G_DIR)/final.v | tee $(EDEC_1G_DIR)/constant_cells.txt
 	$(MAKE) edec-1g-loops
 	$(EDEC_1G_MAKE) picture

@@ -94,6 +94,22 @@ proc connect_scan_out {port net} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $port] getNet]
   set source [driver $port_net]
+
+  # Where synthesis gives the port a tie of its own, a port buffer takes the
+  # tie's place.
+  if {$source ne "" && [string match TIELO* [[[$source getInst] getMaster] getName]]} {
+    set tie [$source getInst]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_buffer] \
+      [string map {[ _ ] {}} ${port}_buffer]]
+    $source disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation {*}[$tie getLocation]
+    $buffer setPlacementStatus PLACED
+    odb::dbInst_destroy $tie
+    return
+  }
+
   while {$source ne ""} {
     set inst [$source getInst]
     set master [[$inst getMaster] getName]

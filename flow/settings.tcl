@@ -94,6 +94,8 @@ set scan_flop_map {
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
 set reset_sync_master DFFASRHQNx1_ASAP7_75t_L
+# a chain's port buffer where synthesis left the port on a tie of its own
+set scan_out_buffer BUFx2_ASAP7_75t_L
 
 # routing
 set signal_layers M2-M7
