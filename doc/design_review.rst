@@ -19,6 +19,10 @@ requirements and the plan), whose cases are R3-1 to R3-9. The release 1.2
 runs are the ``cut`` run's cases (``+test=cut +case=NAME``) of the patched
 testbench.
 
+Release 1.3 (a 1 GHz grade built afresh from release 1.2's RTL, level
+``edec_1g``) brought three more rows on the plan, DR-12 to DR-14. They are
+covered by the level's own reports rather than testbench runs.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -254,3 +258,41 @@ testbench.
      - low
      - The interface now says that the word enters the status queue first.
      - ``cut`` (mask in force before the barrier)
+   * - DR-12
+     - The budget counted only the descriptor read data into the symbol
+       address. The lane's registered head bits reach the same pins through
+       the fifteen compares, and that path was release 1.0's worst
+       (``u_lane2.head_bits[9]`` to ``u_lane2.u_sym``, +85.7 ps). At 1.0 ns it
+       is at best -15.6 ps before any advance, and 70 ps of symbol advance
+       would take it near -50 ps.
+     - high
+     - The budget has a peek row. Each lane's symbol advance is capped by the
+       worse of its compare and peek paths (40 ps planned), and the gain comes
+       from the 1.0 ns synthesis, repair's sizing and threshold swaps, and the
+       gate copies.
+     - ``make edec-1g-loops`` (peek row per lane), ``make loops-placed`` at
+       placement; before and after in ``runs/release_1_3.rst``
+   * - DR-13
+     - The symbol memories sit up to 100 um from their lane's clock gate, and
+       the gate's own net reaches them only 33 to 48 ps early, partly because
+       the memory buffers' load makes the lane's registers 18 to 40 ps late.
+       With the registers back in step the advance falls to -7 to +30 ps.
+     - high
+     - Each memory is clocked by a copy of its lane's clock gate beside its
+       clock pin, on the gate's enable, fed from the tree above the gate. The
+       lane's gated tree keeps only its registers.
+     - ``make edec-1g-checks`` (clock report: each memory's advance against
+       its own lane's registers and the hold at its pins, at SS and FF)
+   * - DR-14
+     - Every stage read the flow constraints (1111 ps) and the kit's layer RC
+       by fixed paths, the only repair margin was 25 ps, and make listed the
+       constraints by wildcard. A new level's constraints or synthesis would
+       have rebuilt ``edec`` at 1.0 ns, and release 1.1's figures could not
+       come out again.
+     - high
+     - Constraints, kit folder, margins and build folder are settings with
+       the released values as defaults, a level's own settings file is read
+       after them, and make lists each level's constraint files.
+     - identical synthesized netlists and final DEFs of the three released
+       levels before and after (``runs/level_settings.rst``), and the release
+       run's figures for them

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Checks for every landing: function, flow through placement, the floorplan
 # targets, scan and reset simulations, equivalence of the synthesized and
-# placed netlists and early sign-off.
+# placed netlists and early sign-off, on each level.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -34,5 +34,13 @@ signoff run signoff/edec_eco.toml --early build/edec/place.def -j "$jobs"
 make eco2-model-test eco2-synth
 signoff run signoff/edec_eco2.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_eco2_bench
 signoff run signoff/edec_eco2.toml --early build/edec_eco2/synth.v -j "$jobs"
+
+# release 1.3: the 1 GHz grade's bench with every run at 1.0 ns, its flow
+# through detailed placement with the floorplan check, no cell with a constant
+# output in its synthesis, and the constraints on its placed design
+signoff run signoff/edec_1g.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_1g_bench
+make edec-1g-place edec-1g-check-floorplan
+python3 scripts/constant_cells.py build/edec_1g/synth.v
+signoff run signoff/edec_1g.toml --early build/edec_1g/place.def -j "$jobs"
 
 echo "CI PASSED"
