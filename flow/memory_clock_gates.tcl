@@ -31,6 +31,25 @@ proc gated_registers {net} {
   return $found
 }
 
+# The feed buffer drives the copy straight, or through the repeater, which
+# then stands halfway between them.
+proc feed_stages {stages} {
+  upvar buffer buffer repeater repeater copy copy feed_net feed_net repeater_net repeater_net
+  foreach pin [list [$buffer findITerm Y] [$repeater findITerm A] [$repeater findITerm Y]] {
+    $pin disconnect
+  }
+  if {$stages == 1} {
+    [$buffer findITerm Y] connect $feed_net
+    return
+  }
+  [$buffer findITerm Y] connect $repeater_net
+  [$repeater findITerm A] connect $repeater_net
+  [$repeater findITerm Y] connect $feed_net
+  lassign [$buffer getLocation] buffer_x buffer_y
+  lassign [$copy getLocation] copy_x copy_y
+  $repeater setLocation [expr {($buffer_x + $copy_x) / 2}] [expr {($buffer_y + $copy_y) / 2}]
+}
+
 proc mean_arrival {registers} {
   set total 0.0
   foreach register $registers {
@@ -90,6 +109,12 @@ dict for {name net_name} $memory_clocks {
   $buffer setPlacementStatus PLACED
   set input [$buffer findITerm A]
 
+  # A repeater halfway to the copy serves a feed too far off for one buffer.
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $memory_feed_repeater] clkrep_$label]
+  set repeater_net [odb::dbNet_create $block clkmid_$label]
+  $repeater_net setSigType CLOCK
+  $repeater setPlacementStatus PLACED
+
   # The root buffer's input is the clock port's net, which stays unloaded.
   set feeds {}
   set feed [[$gate findITerm CLK] getNet]
@@ -126,29 +151,38 @@ dict for {name net_name} $memory_clocks {
     $input disconnect
     $input connect $feed
     $buffer setLocation {*}[[driver $feed] getLocation]
-    foreach master $memory_buffer_masters {
-      $buffer swapMaster $master
-      estimate_parasitics -placement
-      set error [expr {abs([clock_arrival $memory clk] - $target)}]
-      if {$error < $best_error && [clock_slew $copy CLK] <= $memory_feed_max_slew} {
-        set best [list $feed $master]
-        set best_error $error
+    foreach stages {1 2} {
+      feed_stages $stages
+      foreach master $memory_buffer_masters {
+        $buffer swapMaster $master
+        estimate_parasitics -placement
+        set error [expr {abs([clock_arrival $memory clk] - $target)}]
+        if {$error < $best_error && [clock_slew $copy CLK] <= $memory_feed_max_slew &&
+            ($stages == 1 || [clock_slew $repeater A] <= $memory_feed_max_slew)} {
+          set best [list $feed $stages $master]
+          set best_error $error
+        }
       }
     }
   }
   if {$best eq ""} {
     stop_flow "no feed of $name keeps the clock slew within $memory_feed_max_slew ps"
   }
-  lassign $best feed master
+  lassign $best feed stages master
   $input disconnect
   $input connect $feed
   $buffer swapMaster $master
   $buffer setLocation {*}[[driver $feed] getLocation]
+  feed_stages $stages
+  if {$stages == 1} {
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $repeater_net
+  }
   estimate_parasitics -placement
   set arrival [clock_arrival $memory clk]
   set register_arrival [mean_arrival $registers]
-  puts [format "  %-26s %-18s %-18s on %-28s %6.1f ps, lane registers %6.1f ps, advance %5.1f ps (planned %s)" \
-    $name [$gate_master getName] [$master getName] [$feed getName] $arrival $register_arrival \
+  puts [format "  %-26s %-18s %-18s x%d on %-28s %6.1f ps, lane registers %6.1f ps, advance %5.1f ps (planned %s)" \
+    $name [$gate_master getName] [$master getName] $stages [$feed getName] $arrival $register_arrival \
     [expr {$register_arrival - $arrival}] $advance]
   dict set memory_gates $name $copy
 }

@@ -145,6 +145,7 @@ set memory_clock_gates 0
 # A copy's feed may run to 80 ps at SS, about 55 ps at typical, because its
 # long wire ends on one clock pin.
 set memory_feed_max_slew 80
+set memory_feed_repeater BUFx12f_ASAP7_75t_L
 set memory_clock_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set clock_max_skew 30
 # The tree aims at this slew at the slow corner, which leaves about 40 ps at
