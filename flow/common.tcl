@@ -283,3 +283,17 @@ proc fast_vt_share {} {
   }
   return [expr {double($fast_cells) / max($cells, 1)}]
 }
+
+# Routed signal and clock wire, in um
+proc routed_wire_length {} {
+  set block [ord::get_db_block]
+  set total 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      incr total [$wire getLength]
+    }
+  }
+  return [expr {$total / double([$block getDbUnitsPerMicron])}]
+}

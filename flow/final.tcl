@@ -52,4 +52,4 @@ set spef [file join $build_dir final.spef]
 extract_parasitics -ext_model_file $rc_rules
 write_spef $spef
 read_spef $spef
-write_figures final
+write_figures final [list "routed wire" [format "%.0f um" [routed_wire_length]]]
