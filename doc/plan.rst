@@ -458,6 +458,52 @@ wires show. ``make check-eco2`` then holds the ECO to 1% changed standard
 cells of the start's, with no withdrawn cell and SRAMs, pins, outline,
 keep-out and taps unchanged, and lists each changed cell with its kind.
 
+Release 1.3: the 1 GHz grade
+----------------------------
+
+Release 1.3 is a faster grade of the block for the same slot on the chip.
+Level ``edec_1g`` runs ``core_clk`` at 1.0 ns at SS with ``fab_clk`` still at
+1.25 ns, decodes as release 1.2 does, and keeps ``edec_eco2``'s die, pins, pin
+order and keep-out. It is built afresh from release 1.2's patched RTL
+(``build/eco2/src``), on the updated kit from synthesis on: the withdrawn
+cells are don't-use everywhere, and the layer RC and extraction rules are the
+update's. ``make edec-1g`` builds it in ``build/edec_1g`` with the released
+stages, which read its settings (``flow/edec_1g.tcl``) after the released
+ones. The released levels build exactly as before (``runs/level_settings.rst``).
+
+The constraints differ only in the core period. A token port now leaves
+1,000 - 390 - 35 = 575 ps inside the block, and the crossings' bound of one
+core period (1,000 ps) is still shorter than either period, so every
+exception keeps its reason. Repair aims 20 ps past the clock at placement and
+global route, which covers what detailed routing took from the estimate in the
+functional ECO's runs (8 to 20 ps).
+
+Synthesis keeps the units but lets constants cross their borders, so no cell
+is left with a constant output (``runs/constant_cells.rst``). Each constant
+``scan_out`` then sits on a tie of its own, which the scan stitch replaces by
+a port buffer.
+
+Each memory is clocked by a copy of its lane's clock gate, placed beside its
+clock pin and wired to the gate's enable and scan enable, so gating is as the
+RTL has it and the lane's gated tree carries its registers alone. The copy is
+the smallest ICG that drives the memory's clock pin within 60 ps at SS. It
+takes its clock from a buffer that stands beside a net of the tree above the
+lane's gate, and the clock tree stage keeps the net and buffer size whose
+arrival comes nearest to the lane registers' mean less the memory's advance.
+The advances are budgeted from the loop legs:
+
+========== ======== ================================================
+Memory     Advance  Reason
+========== ======== ================================================
+u_sym      40 ps    peek and compare lose it, the symbol leg gains it
+u_desc0/1  90 ps    the context leg pays for the compare leg's gain
+u_hist0/1  70 ps    as released, covers the write inputs' hold
+========== ======== ================================================
+
+The ``scan_en`` tree is planned at global placement, one trunk for each lane
+column and one for the north band, with leaves of at most 32 SE pins
+(``runs/scan_enable_tree.rst``).
+
 Test
 ----
 

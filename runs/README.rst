@@ -12,6 +12,10 @@ equivalence and gate simulation checks (``restitch_tail.rst``). The rows of
 the functional ECO of release 1.2 (``eco2_attempts.rst``) give our own
 extraction's worst setup slack at SS after the ECO stage's routing, except the
 sign-off row; runs 6 and 8 failed sign-off probes (equivalence and slew).
+The edec_1g rows before its sign-off give our own extraction at SS after
+detailed routing, at the 1.0 ns core clock and the updated RC; the trial's
+sign-off run was stopped after 24 checks had passed, timing among them
+(``edec_1g_trial.rst``).
 
 =============================== ============ ============= ============ ====== ========= ===== ======Run                             Stage        core_clk WNS  fab_clk WNS  TNS    Hold      Overf DRC   Area (um2)
 =============================== ============ ============= ============ ====== ========= ===== =============
@@ -51,6 +55,12 @@ functional ECO run 10 (probe)   sign-off     +18.1 ps      n/a          0      n
 release 1.2, edec (clean)       sign-off     +109.5 ps     pass         0      +8.5 ps   0     0     29,575
 release 1.2, edec_eco (clean)   sign-off     +103.4 ps     pass         0      +9.7 ps   0     0     29,576
 release 1.2, edec_eco2 (clean)  sign-off     +18.1 ps      pass         0      +9.8 ps   0     0     29,621
+edec_1g trial, released clocks  detail route +62.2 ps      +223.7 ps    0      +7.3 ps   0     n/a   29,653
+edec_1g trial (stopped)         sign-off     pass          pass         0      pass      0     n/a   29,653
+edec_1g gate copies, ICGx2      detail route +49.3 ps      +224.3 ps    0      +8.5 ps   0     n/a   29,687
+edec_1g copies sized for slew   detail route +43.4 ps      +228.2 ps    0      +11.6 ps  0     n/a   29,836
+edec_1g scan tree, constants    detail route +70.4 ps      +175.9 ps    0      +11.4 ps  0     n/a   29,675
+edec_1g repeater for far feeds  detail route +70.4 ps      +157.2 ps    0      +8.2 ps   0     n/a   29,620
 =============================== ============ ============= ============ ====== ========= ===== =============
 
 Records
@@ -98,5 +108,17 @@ Records
   final one, and what each showed.
 * ``release_1_2.rst``: release 1.2, the functional ECO on the kit update's
   database, with the before-and-after table and the clean release run.
-* ``signoff.csv``: the figures of the latest recorded runs of the three
-  levels, written by the sign-off command.
+* ``level_settings.rst``: the flow's constraints, kit folder and margins
+  made settings, and the released levels' netlists and DEFs compared before
+  and after.
+* ``edec_1g_trial.rst``: the 1 GHz grade's trial with the released floorplan
+  and memory advance, its loop legs against the plan's budget.
+* ``memory_clock_gates.rst``: the memories clocked by copies of their lane's
+  clock gate, with each try.
+* ``scan_enable_tree.rst``: the planned ``scan_en`` tree of edec_1g.
+* ``constant_cells.rst``: the cells with constant outputs, their cause in
+  synthesis and edec_1g's fix.
+* ``release_1_3.rst``: release 1.3, the 1 GHz grade, with the before-and-after
+  table and the clean release run.
+* ``signoff.csv``: the figures of the latest recorded runs of the levels,
+  written by the sign-off command.
