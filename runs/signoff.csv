@@ -14,6 +14,21 @@ edec,setup_slack_ns,0.109453
 edec,synth_cells,51885
 edec,timed_endpoints,57012
 edec,wire_length_um,525148
+edec_1g,bench_cycles,18391
+edec_1g,bench_tokens_per_cycle,0.965
+edec_1g,cell_area_um2,8744.08
+edec_1g,core_area_um2,53561.1
+edec_1g,die_area_um2,54586.1
+edec_1g,excepted_endpoints,436
+edec_1g,exceptions,8
+edec_1g,hold_slack_ns,0.00957
+edec_1g,max_delays_ns,11
+edec_1g,period_ns,1
+edec_1g,power_mw,134.418
+edec_1g,setup_slack_ns,0.07426
+edec_1g,synth_cells,51991
+edec_1g,timed_endpoints,57112
+edec_1g,wire_length_um,515292
 edec_eco,bench_cycles,18387
 edec_eco,bench_tokens_per_cycle,0.965
 edec_eco,cell_area_um2,8699.94
