@@ -16,7 +16,9 @@ Views
 The build writes one set of views for the baseline, one for the ECO that
 re-closed the block after the late kit update, and one for the functional ECO
 of release 1.2 on that database (level ``edec_eco2``, ``build/edec_eco2/``).
-The chip takes the release 1.2 set (see `Release 1.2 behaviour`_). The set
+The chip takes the release 1.2 set (see `Release 1.2 behaviour`_), and
+release 1.3 adds the set of a 1 GHz grade (``build/edec_1g/``, ``make
+edec-1g``, see `The 1 GHz grade`_). The set
 of the kit update (``build/edec_eco/``) remains the one of release 1.1. Both
 are timed and extracted with the updated kit's Liberty files and extraction
 rules, and their pins, outline and keep-out are the same, so a top built on
@@ -39,7 +41,7 @@ views, GDS, netlists and SPEF differ. Its views pass the views check.
    :widths: 22 38 20 20
 
    * - View
-     - File, under ``build/edec/``, ``build/edec_eco/`` and ``build/edec_eco2/``
+     - File, under ``build/edec/``, ``build/edec_eco/``, ``build/edec_eco2/`` and ``build/edec_1g/``
      - Baseline target
      - ECO targets (``make eco``, ``make eco2``)
    * - GDS
@@ -103,6 +105,42 @@ entry. A receiver must therefore not hold one stream's credits until
 another stream's end marker arrives, or a cut that involves both lanes
 waits as long as it does. After a fabric reset, barriers also wait for the
 end markers of the aborted groups, which withheld credits can hold back.
+
+The 1 GHz grade
+---------------
+
+Release 1.3 adds a faster grade of the block, level ``edec_1g``
+(``build/edec_1g/``, ``make edec-1g``), for the same slot: ``core_clk`` at
+1.0 ns at SS, ``fab_clk`` still at 1.25 ns, and release 1.2's function. It is
+built from the RTL on the updated kit, so its netlist, placement and clock
+trees are its own, while its die, pins, pin layers, pin order and keep-out are
+``edec_eco2``'s (sign-off's frozen check against that database). Its LEF
+abstract is the same file as ``edec_eco2``'s (compared with ``diff``), so the
+chip's floorplan takes either grade without a change.
+
+What the chip changes to take the faster grade:
+
+* the timing views: the grade's own Liberty per corner and its hand-off SDC,
+  whose core clock is 1.0 ns and whose port budgets are unchanged (390 ps on
+  the token streams, 560 ps on the bitstream), so a token port leaves 575 ps
+  inside the block instead of 686 ps;
+* the core clock at 1 GHz at the block's ``core_clk`` pin, with the top's tree
+  balanced to the insertion delays of the grade's views (`Clocks and port
+  budgets`_ gives those of ``edec_eco2``; the grade's are in
+  ``runs/release_1_3.rst``);
+* power and IR drop: 134.4 mW for the workload at TT and 1 GHz, against
+  126.99 mW on ``edec_eco2``, and a static drop of 1.49% on VDD and 1.81%
+  on VSS with the same bumps and feed points (estimates, like every SRAM
+  figure);
+* nothing in pins, outline, keep-out, supplies or scan ports: the 16 chains
+  keep their ports, with 797 or 798 flops on each core chain (797 to 802 on
+  ``edec_eco2``) and 657 on the fabric chain, and the scan shift runs at
+  10 ns as before.
+
+Which database is which grade: ``edec_eco2`` (``build/edec_eco2/``) is the
+900 MHz grade that the chip holds; ``edec_1g`` (``build/edec_1g/``) is the
+1 GHz grade. ``edec`` and ``edec_eco`` are the 900 MHz levels of releases 1.0
+and 1.1 without release 1.2's function.
 
 Copies and placement
 --------------------
