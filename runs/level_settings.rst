@@ -67,7 +67,8 @@ build/edec_eco2/synth.v``. The files were compared byte for byte with
      - identical
      - f129815218b424ad
 
-The comparison was repeated on the commit that holds every shared change of
-release 1.3, and again within the release run (``release_1_3.rst``). The
-views, SPEF and GDS were not compared byte for byte. Their figures are the
-release run's.
+The comparison was repeated twice, with all six files identical to the
+88825d5 build each time: on commit 1c8fb58, which held the gate copies, the
+scan enable tree and the constant folding, and on the build of the release
+run of commit 3c1e55e (``release_1_3.rst``). The views, SPEF and GDS were not
+compared byte for byte. Their figures are the release run's.
