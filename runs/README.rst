@@ -15,7 +15,9 @@ sign-off row; runs 6 and 8 failed sign-off probes (equivalence and slew).
 The edec_1g rows before its sign-off give our own extraction at SS after
 detailed routing, at the 1.0 ns core clock and the updated RC; the trial's
 sign-off run was stopped after 24 checks had passed, timing among them
-(``edec_1g_trial.rst``).
+(``edec_1g_trial.rst``). The first full sign-off of the level's build failed
+power and IR, whose workload named the bench run without its 1.0 ns period,
+and the record check, for want of a recorded run; the recorded run passed.
 
 =============================== ============ ============= ============ ====== ========= ===== ======Run                             Stage        core_clk WNS  fab_clk WNS  TNS    Hold      Overf DRC   Area (um2)
 =============================== ============ ============= ============ ====== ========= ===== =============
@@ -61,6 +63,12 @@ edec_1g gate copies, ICGx2      detail route +49.3 ps      +224.3 ps    0      +
 edec_1g copies sized for slew   detail route +43.4 ps      +228.2 ps    0      +11.6 ps  0     n/a   29,836
 edec_1g scan tree, constants    detail route +70.4 ps      +175.9 ps    0      +11.4 ps  0     n/a   29,675
 edec_1g repeater for far feeds  detail route +70.4 ps      +157.2 ps    0      +8.2 ps   0     n/a   29,620
+edec_1g sign-off, 3 failed      sign-off     +74.3 ps      pass         0      +9.6 ps   0     0     29,620
+edec_1g sign-off, recorded      sign-off     +74.3 ps      pass         0      +9.6 ps   0     0     29,620
+release 1.3, edec (clean)       sign-off     +109.5 ps     pass         0      +8.5 ps   0     0     29,575
+release 1.3, edec_eco (clean)   sign-off     +103.4 ps     pass         0      +9.7 ps   0     0     29,576
+release 1.3, edec_eco2 (clean)  sign-off     +18.1 ps      pass         0      +9.8 ps   0     0     29,621
+release 1.3, edec_1g (clean)    sign-off     +74.3 ps      pass         0      +9.6 ps   0     0     29,620
 =============================== ============ ============= ============ ====== ========= ===== =============
 
 Records
