@@ -215,6 +215,7 @@ include eco/sources.mk
 include eco/bench.mk
 include eco/eco2.mk
 include flow/edec_1g.mk
+include eco/metal/sources.mk
 
 checks: check-floorplan check-floorplan-test equivalence equivalence-placed equivalence-placed-test
 
