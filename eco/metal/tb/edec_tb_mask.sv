@@ -8,6 +8,12 @@ module edec_tb_mask;
   localparam int Phases = 6;
   localparam int TrySettle = 60;
   localparam int QueueFill = 16;
+  localparam int CreditLimit = 4000;
+
+  // words due from the queue case's two holds and from the builder case
+  localparam logic [31:0] QueueShown = 32'h206;
+  localparam logic [31:0] QueueHidden = 32'h90005;
+  localparam int BuilderTruncated = 1;
 
   // status words with the cycle at which they left stream 0
   bit          watching;
@@ -146,8 +152,8 @@ module edec_tb_mask;
     start = cycle();
     while (edec_tb.u_cut.resume_cycle[0] < 0) begin
       @(posedge edec_tb.core_clk);
-      if (cycle() - start > 4000) begin
-        fail($sformatf("%s: stream 0 got no credit back within 4,000 cycles", what));
+      if (cycle() - start > CreditLimit) begin
+        fail($sformatf("%s: stream 0 got no credit back within %0d cycles", what, CreditLimit));
         return;
       end
     end
@@ -312,7 +318,7 @@ module edec_tb_mask;
     edec_tb.u_cut.send(2);
     check_held_config(config_header, since, "first hold");
     edec_tb.u_cut.wait_idle(300);
-    shown = edec_tb.u_cut.count_status(32'h206);
+    shown = edec_tb.u_cut.count_status(QueueShown);
 
     // bad packet while code 5 is hidden, then a configuration that shows it
     edec_tb.u_cut.send(3);
@@ -333,18 +339,18 @@ module edec_tb_mask;
     check_held_config(config_header, since, "second hold");
     edec_tb.u_cut.wait_idle(300);
     edec_tb.u_cut.settle();
-    hidden = edec_tb.u_cut.count_status(32'h90005);
+    hidden = edec_tb.u_cut.count_status(QueueHidden);
 
     // both holds are judged, so that a failure names each
     failures = "";
     if (shown != 1) begin
-      failures = $sformatf("first hold: %0d status words 00000206, expected 1, since lane 2's refused packet was taken while code 6 was shown",
-                           shown);
+      failures = $sformatf("first hold: %0d status words %h, expected 1, since lane 2's refused packet was taken while code 6 was shown",
+                           shown, QueueShown);
     end
     if (hidden != 0) begin
       failures = {failures, failures == "" ? "" : "; ",
-                  $sformatf("second hold: %0d status words 00090005, expected none, since the bad packet of type 9 was taken while code 5 was hidden",
-                            hidden)};
+                  $sformatf("second hold: %0d status words %h, expected none, since the bad packet of type 9 was taken while code 5 was hidden",
+                            hidden, QueueHidden)};
     end
     if (failures != "") begin
       fail({failures, "; each word waited in the packet unit behind a full status queue"});
@@ -382,9 +388,9 @@ module edec_tb_mask;
     join
     edec_tb.u_cut.wait_all(6000, "builder");
     edec_tb.u_cut.settle();
-    if (count_truncated() != 1) begin
-      fail($sformatf("%0d status words of code 1, reason 3, expected 1: the fabric reset ended the table build while error_mask bit 0 was clear, and the configuration that sets it came after",
-                     count_truncated()));
+    if (count_truncated() != BuilderTruncated) begin
+      fail($sformatf("%0d status words of code 1, reason 3, expected %0d: the fabric reset ended the table build while error_mask bit 0 was clear, and the configuration that sets it came after",
+                     count_truncated(), BuilderTruncated));
     end
     expected = edec_tb.u_cut.want_status;
     foreach (edec_tb.u_cut.statuses[i]) begin
