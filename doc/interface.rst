@@ -11,8 +11,29 @@ streams for the coefficient reconstruction block.
 Ports
 -----
 
-All inputs are sampled on the rising edge of their clock, and every output is
-driven from a register of its clock.
+All inputs are sampled on the rising edge of their clock. Every output is
+driven from a register of its clock (``scan_out`` once the chains are
+stitched), and three of them then pass through a gate that holds them low
+while their side's port block is high, so that a reset pin stops the port
+without waiting for a clock edge:
+
+=============== =============================== ==================
+Output          Register                        Held low by
+=============== =============================== ==================
+``tokN_valid``  stream N's send register        the core block
+``bs_ready``    the input's ready register      the fabric block
+``bs_room[n]``  lane n's room register          the fabric block
+=============== =============================== ==================
+
+The core block is the output of the core reset's synchronizer, which
+``core_rst_n`` sets at once and which falls on the second ``core_clk`` edge
+after the release. The fabric block is the OR of three ``fab_clk`` registers.
+These are the fabric reset's synchronizer, which ``fab_rst_n`` sets at once, a
+synchronizer of ``core_rst_n`` in the fabric domain, which ``core_rst_n`` sets
+at once, and a register that keeps the block up after a core reset until the
+core's reset request has been seen on the fabric side (a core pulse too short
+for the handshake still blocks the input). The other outputs come straight
+from their registers.
 
 ===================== ===== ========= ======= ====================================================
 Port                  Dir   Clock     Edge    Meaning
@@ -70,7 +91,9 @@ Bits        Field                     Meaning
 =========== ========================= ===================================================
 
 After a core reset the lanes are disabled, the distance limit is 1,024 and the
-mask is 0.
+mask is 0. Each status word is judged by the mask in force when the packet
+that raised it was taken (for the word of a fabric reset, when the reset
+came), so a configuration changes the mask only for words raised after it.
 
 A group-data packet holds 1 to 4 payload words. Its ``length`` outside that range,
 or an unknown ``type``, makes a bad packet (status code 5). A bad packet's
@@ -319,11 +342,22 @@ with ``bs_ready`` high, and takes the next header as a header. The token
 receiver shares the core reset.
 
 A fabric reset alone resets the read DMA with it, which starts again at a
-packet header. In the core domain it aborts every open group, including groups whose data
-still wait in a lane FIFO (status code 7 and an end marker with bit 31 set),
-empties the lane FIFOs, ends a table build in progress (status code 1, reason
-3) and marks the tables invalid, so group data is refused until a table packet
-builds. The configuration is kept.
+packet header. In the core domain it aborts every group that has not ended,
+including groups whose data still wait in a lane FIFO (status code 7 and an
+end marker with bit 31 set), empties the lane FIFOs, ends a table build in
+progress (status code 1, reason 3) and marks the tables invalid, so group data
+is refused until a table packet builds. The configuration is kept.
+
+A group that has already ended keeps its end at a fabric reset, even when the
+packet with ``last`` has not been taken. A group that has sent all its
+``value_count`` values ends normally, and one that has stopped with status
+code 2 or 4 keeps that code. It gets no code-7 word and no second end marker,
+and an end marker that withheld credits still hold back leaves as usual. For
+example, a group of 30 values whose first packet holds them all ends with
+marker ``0000001e`` before its last packet comes, and a fabric reset then
+changes nothing for it. A group whose values have all been decoded while
+withheld credits still hold some of them back may end either way, normally or
+aborted with code 7.
 
 Where requests meet
 -------------------
