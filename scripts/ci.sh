@@ -43,4 +43,11 @@ make edec-1g-place edec-1g-check-floorplan
 python3 scripts/constant_cells.py build/edec_1g/synth.v
 signoff run signoff/edec_1g.toml --early build/edec_1g/place.def -j "$jobs"
 
+# release 1.4: the error mask fix's bench at 1.0 ns, and its error mask cases
+# on release 1.2's RTL, where they must fail (in the simulator, which needs
+# no build of its own)
+make metal-sources
+signoff run signoff/edec_metal.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_metal_bench
+make metal-mask-released-sim
+
 echo "CI PASSED"
