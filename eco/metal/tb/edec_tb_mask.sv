@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Error mask cases of the cut run (release 1.4), driven through the cut run's own helpers.
+// Error mask cases of the cut run (release 1.4), driven through the cut run's own tasks.
 module edec_tb_mask;
   import edec_tb_mask_cases::*;
 
