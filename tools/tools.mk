@@ -20,3 +20,11 @@ equivalence_level = BUILD_DIR=$(1) THREADS=$(THREADS) RTL_FILES="$(2)" HINTS_DIR
 # RTL files.
 synthesize_level = BUILD_DIR=$(1) THREADS=$(THREADS) RTL_FILES="$(2)" gatesyn tools/synth.tcl
 layout_level = BUILD_DIR=$(1) laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
+
+# The metal-only ECO's detailed route, untimed and curing antennas by metal
+# alone, so that it adds no cell
+METAL_ROUTE_OPTIONS := -no_timing -bridge_antennas
+
+# Opens, dead ends and rings of a routed DEF by the layout tool's own check:
+# $(1) output folder
+wiring_check = BUILD_DIR=$(1) laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit tools/wiring_check.tcl
