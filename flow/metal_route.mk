@@ -2,8 +2,8 @@
 
 # The ECO stage names the base's final DEF, its patched copy with the
 # connection changes made, the changed nets, the nets whose wire above M5
-# stays, and the output folder. The base's folder gives the GDS and the GDS
-# merge's inputs.
+# stays (an empty file if none), and the output folder. The base's folder
+# gives the GDS and the GDS merge's inputs.
 METAL_ROUTE_BASE ?= $(EDEC_1G_DIR)/final.def
 METAL_ROUTE_PATCHED ?= $(METAL_ROUTE_DIR)/changed.def
 METAL_ROUTE_NETS ?= $(METAL_ROUTE_DIR)/changed_nets.txt
