@@ -61,7 +61,7 @@ $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/grid.odb flow/scan_swap.tcl $(FLOW_SCRIPTS)
 # placement
 
 $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/scan.odb flow/global_place.tcl flow/pin_positions.tcl flow/scan_enable_tree.tcl \
-  $(FLOW_SCRIPTS) $(SDC_FILES)
+  flow/spare_cells.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	$(LAYOUT) flow/global_place.tcl 2>&1 | tee $(BUILD_DIR)/global_place.log
 
 $(BUILD_DIR)/stitch.odb: $(BUILD_DIR)/global_place.odb flow/scan_stitch.tcl flow/scan_common.tcl $(FLOW_SCRIPTS)

@@ -123,6 +123,13 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Spare groups stand over the placed logic before the ports are buffered, so
+# that their flops join the scan enable tree.
+set spare_figures {}
+if {$spare_cells} {
+  source flow/spare_cells.tcl
+}
+
 # Every port that switches gets a buffer of its own.
 estimate_parasitics -placement
 buffer_ports
@@ -138,5 +145,5 @@ report_design_area
 if {$scan_enable_tree} {
   set scan_enable_figures [scan_enable_summary]
 }
-write_figures global_place $scan_enable_figures
+write_figures global_place [concat $scan_enable_figures $spare_figures]
 save_stage global_place

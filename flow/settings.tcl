@@ -123,6 +123,24 @@ set north_band_gap 2.0
 set setup_margin 25
 # 1 has placement build the scan enable's buffer tree by plan, not by repair
 set scan_enable_tree 0
+# spare cells
+# 1 has global placement put groups of spare cells over the placed logic
+set spare_cells 0
+# kinds and cells of a group, and its two tie cells
+set spare_group {
+  invx2 INVx2_ASAP7_75t_L invx4 INVx4_ASAP7_75t_L bufx2 BUFx2_ASAP7_75t_L bufx4 BUFx4_ASAP7_75t_L
+  nand2 NAND2xp5_ASAP7_75t_L nor2 NOR2xp33_ASAP7_75t_L and2 AND2x4_ASAP7_75t_L or2 OR2x4_ASAP7_75t_L
+  aoi22 AOI22xp5_ASAP7_75t_L oai22 OAI22xp5_ASAP7_75t_L xor2 XOR2xp5_ASAP7_75t_L xnor2 XNOR2xp5_ASAP7_75t_L
+  flop SDFHx1_ASAP7_75t_L
+}
+set spare_ties {tiehi TIEHIx1_ASAP7_75t_L tielo TIELOx1_ASAP7_75t_L}
+# Every logic cell must have a whole group within this Manhattan distance (um,
+# to the group's farthest cell), and one group must stand this close to the
+# packet unit's header decode. A group packs within the spread of its anchor,
+# so anchors are planned at the reach less the spread.
+set spare_reach 20.0
+set spare_header_reach 10.0
+set spare_spread 1.5
 # Most scan links (QN straight into the next SI) start 5 to 20 ps over hold at
 # FF, so each point of hold margin costs hundreds of delay cells. 15 ps covers
 # the 4 ps that routing takes and leaves 9 ps at sign-off for a top's timing.
