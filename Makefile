@@ -216,6 +216,7 @@ include eco/bench.mk
 include eco/eco2.mk
 include flow/edec_1g.mk
 include eco/metal/sources.mk
+include flow/edec_spare.mk
 include eco/metal/bench.mk
 include flow/metal_route.mk
 
