@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# scripts/constant_cells.py NETLIST.v [--liberty FILE ...] [--settings flow/settings.tcl]
+# scripts/constant_cells.py NETLIST.v [--liberty FILE ...] [--settings flow/settings.tcl] [--spares PREFIX]
 
 import argparse
 import gzip
@@ -547,6 +547,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--liberty", nargs="+", help="Liberty files (default: slow_libs of the settings)")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--spares", metavar="PREFIX",
+                        help="instances whose names start with PREFIX are spare cells, listed apart and not counted")
     args = parser.parse_args()
 
     if not os.path.exists(args.netlist):
@@ -587,8 +589,17 @@ def main():
         return f"{count}/{len(inputs)}"
 
     rows = []
+    spare_rows = []
     for name, (record, values) in sorted(found.items()):
-        rows.append((name, record[1], unit(name, record), " ".join(sorted(values)), tied(record)))
+        row = (name, record[1], unit(name, record), " ".join(sorted(values)), tied(record))
+        if args.spares and name.startswith(args.spares):
+            spare_rows.append(row)
+        else:
+            rows.append(row)
+
+    def every_input(row):
+        return row[4].split("/")[0] == row[4].split("/")[1]
+
     # tap, fill and decoupling cells without Liberty have no connections
     print(f"netlist: {args.netlist} ({len(netlist.instances)} instances, {physical} without pins or timing, "
           f"{len(libraries)} Liberty files)")
@@ -596,11 +607,18 @@ def main():
         print("instance\tcell\tunit\toutput\tconstant inputs")
         for row in rows:
             print("\t".join(row))
+    if spare_rows:
+        print(f"spare cells ({args.spares}*), not counted")
+        print("instance\tcell\tunit\toutput\tconstant inputs")
+        for row in spare_rows:
+            print("\t".join(row))
     by_unit = Counter(row[2] for row in rows)
     summary = ", ".join(f"{name} {count}" for name, count in sorted(by_unit.items()))
-    all_tied = sum(1 for row in rows if row[4].split("/")[0] == row[4].split("/")[1])
     print(f"constant-output cells: {len(rows)}" + (f" ({summary})" if summary else ""))
-    print(f"of these with every input constant: {all_tied}")
+    print(f"of these with every input constant: {sum(1 for row in rows if every_input(row))}")
+    if args.spares:
+        print(f"spare cells with a constant output: {len(spare_rows)} "
+              f"({sum(1 for row in spare_rows if every_input(row))} with every input constant)")
     sys.exit(1 if rows else 0)
 
 

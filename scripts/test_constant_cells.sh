@@ -47,6 +47,16 @@ for name, cells in faults.items():
     body = small.replace("  wire n1;\n", "  wire n1;\n  wire n2;\n  wire n3;\n")
     open(f"{work}/{name}.v", "w").write(body.replace("endmodule", cells + "endmodule"))
 
+# a spare group's gate on its own ties, alone and beside the tied NOR2
+spare = """  TIEHIx1_ASAP7_75t_L spare_g00_tiehi (.H(spare_high));
+  TIELOx1_ASAP7_75t_L spare_g00_tielo (.L(spare_low));
+  NAND2xp5_ASAP7_75t_L spare_g00_nand2 (.A(spare_high), .B(spare_high), .Y());
+  XOR2xp5_ASAP7_75t_L spare_g00_xor2 (.A(spare_low), .B(spare_low), .Y());
+"""
+body = small.replace("  wire n1;\n", "  wire n1;\n  wire n2;\n  wire n3;\n  wire spare_high;\n  wire spare_low;\n")
+open(f"{work}/spare.v", "w").write(body.replace("endmodule", spare + "endmodule"))
+open(f"{work}/spare_and_fault.v", "w").write(body.replace("endmodule", spare + faults["tied_gate"] + "endmodule"))
+
 # one extra gate on the real netlist, tied by its own tie cell
 extra = """  TIEHIx1_ASAP7_75t_L constant_test_tie (
     .H(constant_test_high)
@@ -117,6 +127,13 @@ check unknown_cell 1 "^ERROR: .*XOR9_ASAP7_75t_L is in no Liberty file" "$work/u
 check open_input 1 "^ERROR: .*input B of g1" "$work/open_input.v" --liberty $simple
 check bad_function 1 "^ERROR: AND_TEST: cannot read function" "$work/bad_function.v" --liberty "$work/bad_function.lib"
 check missing_netlist 1 "^ERROR: .*no such netlist" "$work/none.v"
+
+# Spare cells are listed apart; any other constant cell still fails, and
+# without the prefix the spares count like any cell.
+check spare 0 "^spare cells with a constant output: 2 (2 with every input constant)$" \
+  "$work/spare.v" --liberty $simple --spares spare_
+check spare_and_fault 1 "^constant-output cells: 2 " "$work/spare_and_fault.v" --liberty $simple --spares spare_
+check spare_counted 1 "^constant-output cells: 2 " "$work/spare.v" --liberty $simple
 
 # the real netlist with one more gate counts exactly one more
 python3 scripts/constant_cells.py "$netlist" > "$work/netlist.log" 2>&1
