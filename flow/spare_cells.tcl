@@ -124,10 +124,6 @@ dict for {region net} $clock_nets {
 }
 
 # zones, in um, from the placed memories
-# Each lane channel runs from the core's south edge up to the north band, with
-# the free part of the column above the descriptor stack beside it. The zones
-# reach to the memories' halos, where repair puts cells too, not only to the
-# regions' edges.
 set stacks {}
 set stack_top [$core yMin]
 set stack_bottom [$core yMax]
@@ -147,8 +143,13 @@ set band_edge [expr {[micron $stack_top] + $north_band_gap}]
 set south_top [expr {[micron $stack_bottom] - $macro_halo}]
 lassign [lmap value [keepout_box] { micron $value }] keepout_west keepout_south
 
-set dense_zones {}
-set channels {}
+# Each lane channel runs from the south band up to the north band, with the
+# free part of the column above the descriptor stack beside it. The zones
+# reach to the memories' halos, not only to the regions' edges, because
+# repair puts cells there too. The south band under the memories holds the
+# output unit's cells and the clock trees' lower buffers beside the channels,
+# and repair buffers anywhere along it.
+set zones {}
 foreach lane {0 1 2 3} {
   set west [lmap memory {u_desc0 u_desc1} { dict get $stacks $lane $memory }]
   set east [lmap memory {u_sym u_hist0 u_hist1} { dict get $stacks $lane $memory }]
@@ -156,19 +157,12 @@ foreach lane {0 1 2 3} {
   set channel_east [expr {[tcl::mathfunc::min {*}[lmap box $east { lindex $box 0 }]] - $macro_halo}]
   set column_west [tcl::mathfunc::min {*}[lmap box $west { lindex $box 0 }]]
   set west_top [expr {[tcl::mathfunc::max {*}[lmap box $west { lindex $box 3 }]] + $macro_halo}]
-  lappend dense_zones lane$lane [list $channel_west $core_south $channel_east $band_edge]
-  lappend dense_zones "lane$lane top" [list $column_west $west_top $channel_west $band_edge]
-  lappend channels $channel_west $channel_east
+  lappend zones lane$lane [list $channel_west $south_top $channel_east $band_edge]
+  lappend zones "lane$lane top" [list $column_west $west_top $channel_west $band_edge]
 }
-lappend dense_zones north [list $core_west $band_edge $keepout_west $core_north]
-
-# The strip under the keep-out and the south band beside the channels hold
-# little logic, so they get groups only where logic stands out of reach.
-set sparse_zones [list "north east" [list $keepout_west $band_edge $core_east $keepout_south]]
-set edges [concat [list $core_west] $channels [list $core_east]]
-foreach {west east} $edges {
-  lappend sparse_zones south [list $west $core_south $east $south_top]
-}
+lappend zones north [list $core_west $band_edge $keepout_west $core_north]
+lappend zones "north east" [list $keepout_west $band_edge $core_east $keepout_south]
+lappend zones south [list $core_west $core_south $core_east $south_top]
 
 # anchors
 # A box is covered by rows of anchors, every other row shifted by half a
@@ -217,8 +211,11 @@ proc anchor_rows {x0 y0 width height rows columns shifted reach} {
   return $anchors
 }
 
+# Of equal counts, rows without the shift are taken, which keep the anchors
+# off the box's edges.
 proc cover_box {box reach} {
   set best {}
+  set best_key Inf
   foreach turned {0 1} {
     lassign $box x0 y0 x1 y1
     if {$turned} {
@@ -228,12 +225,15 @@ proc cover_box {box reach} {
       for {set columns 1} {$columns <= 30} {incr columns} {
         foreach shifted {0 1} {
           set anchors [anchor_rows $x0 $y0 [expr {$x1 - $x0}] [expr {$y1 - $y0}] $rows $columns $shifted $reach]
-          if {$anchors eq "" || ($best ne "" && [llength $anchors] >= [llength $best])} continue
+          set key [expr {2 * [llength $anchors] + $shifted}]
+          if {$anchors eq "" || $key >= $best_key} continue
+          set best_key $key
           if {$turned} {
             set anchors [lmap anchor $anchors { lreverse $anchor }]
           }
           set best $anchors
-          set pattern [list [expr {$turned ? $columns : $rows}] [expr {$turned ? $rows : $columns}] $shifted $turned]
+          set pattern [format "%d %s%s of %d%s" $rows [expr {$turned ? "column" : "row"}] [expr {$rows > 1 ? "s" : ""}] \
+            $columns [expr {$shifted ? ", shifted" : ""}]]
         }
       }
     }
@@ -258,7 +258,7 @@ proc zone_clock {zone} {
 }
 
 set zone_lines {}
-foreach {zone box} $dense_zones {
+foreach {zone box} $zones {
   lassign [cover_box $box $plan_reach] anchors pattern
   foreach anchor $anchors {
     add_group $zone $anchor [zone_clock $zone]
@@ -316,61 +316,12 @@ proc inside {box x y} {
   return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
 }
 
-# Logic that the sparse zones hold now, and the rows beside each signal pin,
-# where the pin's buffer will stand
+# logic placed now
 set logic_points {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [is_fill_or_tap $master]} continue
   lappend logic_points [centre $inst]
-}
-set all_zones [concat $dense_zones $sparse_zones]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  set box [$bterm getBBox]
-  set x [micron [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [micron [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set nearest {}
-  set nearest_distance Inf
-  foreach {zone zone_box} $all_zones {
-    lassign $zone_box x0 y0 x1 y1
-    set px [expr {min(max($x, $x0), $x1)}]
-    set py [expr {min(max($y, $y0), $y1)}]
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$distance < $nearest_distance} {
-      set nearest [list $px $py]
-      set nearest_distance $distance
-    }
-  }
-  lappend logic_points $nearest
-}
-
-# Cells that come later (port buffers, clock trees, repair) stand a few
-# microns from the logic placed now, so each box grows by this much.
-set logic_margin 3.0
-set anchor_limits [lmap group $groups { set anchor [dict get $group anchor]; extremes [list $anchor] }]
-foreach {zone box} $sparse_zones {
-  set left {}
-  foreach point $logic_points {
-    lassign $point x y
-    if {[inside $box $x $y] && [nearest_reach $x $y $anchor_limits] > $plan_reach - $logic_margin} {
-      lappend left $point
-    }
-  }
-  if {[llength $left] == 0} continue
-  lassign $box x0 y0 x1 y1
-  set xs [lmap point $left { lindex $point 0 }]
-  set ys [lmap point $left { lindex $point 1 }]
-  set reached [list [expr {max($x0, [tcl::mathfunc::min {*}$xs] - $logic_margin)}] \
-    [expr {max($y0, [tcl::mathfunc::min {*}$ys] - $logic_margin)}] \
-    [expr {min($x1, [tcl::mathfunc::max {*}$xs] + $logic_margin)}] \
-    [expr {min($y1, [tcl::mathfunc::max {*}$ys] + $logic_margin)}]]
-  lassign [cover_box $reached $plan_reach] anchors pattern
-  foreach anchor $anchors {
-    add_group $zone $anchor [zone_clock $zone]
-    lappend anchor_limits [extremes [list $anchor]]
-  }
-  lappend zone_lines [list $zone $reached [llength $anchors] $pattern]
 }
 
 # The header group stands on the decode.
@@ -539,10 +490,10 @@ foreach group $groups {
 }
 
 # reach
-# Anchors planned at the reach less the spread put every point of the dense
-# zones within the reach of a whole group. The rows' centre lines, where the
-# cells' centres lie, are sampled every half micron to show it, and all logic
-# placed now must lie within the reach too.
+# Anchors planned at the reach less the spread put every point of the zones
+# within the reach of a whole group. Every row's centre line, where the
+# cells' centres lie, is sampled each half micron to show it, and the logic
+# placed now in the rows must lie within the reach too.
 set buckets [bucket_groups $group_limits]
 set worst 0.0
 set worst_point {}
@@ -550,14 +501,6 @@ foreach row $row_list {
   lassign $row x0 y0 x1 y1
   set y [expr {($y0 + $y1) / 2}]
   for {set x $x0} {$x <= $x1} {set x [expr {$x + 0.5}]} {
-    set dense 0
-    foreach {zone box} $dense_zones {
-      if {[inside $box $x $y]} {
-        set dense 1
-        break
-      }
-    }
-    if {!$dense} continue
     set reach [bucket_reach $x $y $buckets]
     if {$reach > $worst} {
       set worst $reach
@@ -569,7 +512,7 @@ set worst_logic 0.0
 foreach point $logic_points {
   lassign $point x y
   set covered 0
-  foreach {zone box} $all_zones {
+  foreach {zone box} $zones {
     if {[inside $box $x $y]} {
       set covered 1
       break
@@ -582,7 +525,7 @@ foreach point $logic_points {
 set header_reach [reach_of {*}[centre $header_decode] [dict get [lindex $groups end] limits]]
 
 puts "Spare groups"
-puts [format "  %-12s %-40s %6s  %s" zone "box (um)" groups "rows, columns, shifted, turned"]
+puts [format "  %-12s %-40s %6s  %s" zone "box (um)" groups anchors]
 foreach line $zone_lines {
   lassign $line zone box count pattern
   puts [format "  %-12s %-40s %6d  %s" $zone [join [lmap value $box { format %.2f $value }]] $count $pattern]
