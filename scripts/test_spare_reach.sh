@@ -80,7 +80,7 @@ status=0
 check() {
   local name=$1 expect=$2 pattern=$3 database=$4 spare_list=$5 spare_chains=$6
   SPARE_DATABASE=$database SPARE_LIST=$spare_list SPARE_CHAINS=$spare_chains \
-    $LAYOUT scripts/spare_reach.tcl > "$work/$name.log" 2>&1
+    env $LAYOUT scripts/spare_reach.tcl > "$work/$name.log" 2>&1
   local code=$?
   if [ $code -ne "$expect" ]; then
     echo "TEST FAILED: $name gives exit $code, not $expect"
