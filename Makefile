@@ -111,8 +111,11 @@ $(VIEW_DIR)/edec.lef: $(BUILD_DIR)/final.odb flow/abstract.tcl $(FLOW_SCRIPTS)
 # The README's picture: placed cells coloured by unit, their regions, the
 # SRAMs, keep-out and pins, drawn from the final DEF. The routed view is
 # picture-routed's.
+# PICTURE_ARGS gives the script more (-rd spares=LIST frames spare groups).
+PICTURE_ARGS ?=
+
 $(PICTURE): $(BUILD_DIR)/final.odb scripts/layout_picture.py scripts/region_shares.py flow/settings.tcl
-	klayout -zz -rd def_file=$(BUILD_DIR)/final.def -rd picture=$@ \
+	klayout -zz -rd def_file=$(BUILD_DIR)/final.def -rd picture=$@ $(PICTURE_ARGS) \
 	  -r scripts/layout_picture.py 2>&1 | tee $(BUILD_DIR)/picture.log
 	test -s $@
 

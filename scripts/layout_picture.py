@@ -35,6 +35,10 @@ TEXT_COLOUR = 0x000000
 # cells that an ECO added, resized or moved, drawn over everything
 MARKED = ("changed by the ECO", 0xFF00FF)
 MARK_GROW = 0.9
+# spare cells and a frame around each of their groups
+SPARE = ("spare cell group", 0x00A651)
+SPARE_FRAME_GROW = 1.5
+SPARE_FRAME_WIDTH = 0.8
 BACKGROUND = "#ffffff"
 
 # Sizes in um, chosen so that text stays readable at 480 px across.
@@ -297,6 +301,7 @@ def main():
     pin_shapes = layer(PIN_COLOUR)
     label_shapes = layer(TEXT_COLOUR)
     marked_shapes = layer(MARKED[1])
+    spare_shapes = layer(SPARE[1])
 
     # An ECO's change list (make check-eco2 --list) marks its cells.
     marked_file = globals().get("marked")
@@ -311,6 +316,22 @@ def main():
                     marked.add(words[1])
         if not marked:
             fail(f"{marked_file} lists no changed cell")
+
+    # The flow's list of spare cells (spare_cells.txt) marks them and their
+    # groups.
+    spares_file = globals().get("spares")
+    spare_group = {}
+    if spares_file:
+        if not os.path.isfile(spares_file):
+            fail(f"no spare list {spares_file}")
+        with open(spares_file) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) == 7 and words[0] == "cell":
+                    spare_group[words[4]] = words[1]
+        if not spare_group:
+            fail(f"{spares_file} lists no spare cell")
+    spare_boxes = {}
 
     # standard cells and macros
     counts = [0] * len(UNITS)
@@ -330,6 +351,10 @@ def main():
         box = pya.Box(dbu(x), dbu(y), dbu(x) + um(width), dbu(y) + um(height))
         if kind == "BLOCK":
             macros.append((name, box))
+            continue
+        if name in spare_group:
+            spare_shapes.insert(box)
+            spare_boxes.setdefault(spare_group[name], []).append(box)
             continue
         for index, (prefix, _, _) in enumerate(UNITS):
             if name.startswith(prefix + "."):
@@ -353,6 +378,17 @@ def main():
         print(f"changed cells marked: {marked_drawn} of {len(marked)}")
         if marked_drawn != len(marked):
             fail(f"{len(marked) - marked_drawn} changed cells are not in {def_file}")
+    if spare_group:
+        groups = set(spare_group.values())
+        found = sum(len(boxes) for boxes in spare_boxes.values())
+        print(f"spare cells: {found} of {len(spare_group)} in {len(spare_boxes)} of {len(groups)} groups")
+        if found != len(spare_group):
+            fail(f"{len(spare_group) - found} spare cells are not in {def_file}")
+        for boxes in spare_boxes.values():
+            outline = pya.Box()
+            for box in boxes:
+                outline += box
+            spare_shapes.insert(frame(outline.enlarged(um(SPARE_FRAME_GROW), um(SPARE_FRAME_GROW)), SPARE_FRAME_WIDTH))
     print(f"macros: {len(macros)}")
     if len(macros) < MIN_MACROS:
         fail(f"{len(macros)} macros in {def_file}, expected at least {MIN_MACROS}")
@@ -469,7 +505,8 @@ def main():
         others + [("SRAM macro", ("macro", None))],
         lanes,
         [(OTHER[0], ("fill", None)), None, ("keep-out", ("keepout", None)), ("pin", ("pin", None))],
-        [("placement region", ("region", None))] + ([None, (MARKED[0], ("marked", None))] if marked else []),
+        [("placement region", ("region", None))] + ([None, (MARKED[0], ("marked", None))] if marked else [])
+        + ([None, (SPARE[0], ("spare", None))] if spare_group and not marked else []),
     ]
     row_height = um(LEGEND_TEXT_SIZE * 1.9)
     swatch = um(LEGEND_TEXT_SIZE * 1.2)
@@ -493,6 +530,8 @@ def main():
                 region_edge.insert(frame(box, REGION_EDGE_WIDTH))
             elif kind == "marked":
                 marked_shapes.insert(box)
+            elif kind == "spare":
+                spare_shapes.insert(frame(box, SPARE_FRAME_WIDTH))
             elif kind == "keepout":
                 keepout_hatch.insert(hatch(box, 2.5, 0.6))
                 keepout_edge.insert(frame(box, 0.6))
