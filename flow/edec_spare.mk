@@ -17,3 +17,60 @@ edec-spare: $(ECO2_SOURCES)/applied $(KIT_UPDATE_DIR)/setRC.tcl
 
 edec-spare-%: $(ECO2_SOURCES)/applied $(KIT_UPDATE_DIR)/setRC.tcl
 	$(EDEC_SPARE_MAKE) $*
+
+# The spare groups against the flow's list: every spare in place, whole,
+# tied and clocked, each spare flop beside a scan flop of its own clock leaf,
+# every logic cell within reach of a whole group and one group at the header
+# decode, with the header decision's slack at SS on the final parasitics. The
+# targets have no prerequisites so that they never start the flow, and the
+# script stops on a missing input.
+EDEC_SPARE_CHECK = LEVEL_SETTINGS=$(EDEC_SPARE_SETTINGS) SPARE_LIST=$(EDEC_SPARE_DIR)/spare_cells.txt \
+  $(call layout_level,$(EDEC_SPARE_DIR)) scripts/spare_reach.tcl
+
+.PHONY: edec-spare-reach edec-spare-reach-placed edec-spare-reach-test
+edec-spare-reach:
+	SPARE_DATABASE=$(EDEC_SPARE_DIR)/final.odb SPARE_CHAINS=$(EDEC_SPARE_DIR)/restitch_chains.txt \
+	  SPARE_SPEF=$(EDEC_SPARE_DIR)/final.spef $(EDEC_SPARE_CHECK) 2>&1 | tee $(EDEC_SPARE_DIR)/spare_reach.log
+
+edec-spare-reach-placed:
+	SPARE_DATABASE=$(EDEC_SPARE_DIR)/place.def $(EDEC_SPARE_CHECK) 2>&1 | tee $(EDEC_SPARE_DIR)/spare_reach_placed.log
+
+edec-spare-reach-test:
+	LAYOUT="$(call layout_level,$(EDEC_SPARE_DIR))" LEVEL_SETTINGS=$(EDEC_SPARE_SETTINGS) \
+	  scripts/test_spare_reach.sh $(EDEC_SPARE_DIR)/final.def $(EDEC_SPARE_DIR)/spare_cells.txt \
+	  $(EDEC_SPARE_DIR)/restitch_chains.txt $(EDEC_SPARE_DIR)/spare_reach_test
+
+# Each lane's loop legs at SS and the scan links' hold at FF against edec_1g's
+# (run edec-1g-loops first), both at 1.0 ns and the updated RC.
+EDEC_SPARE_LOOPS_DIR := $(EDEC_SPARE_DIR)/loops
+
+.PHONY: edec-spare-loops
+edec-spare-loops: edec-spare $(KIT_UPDATE_DIR)/setRC.tcl scripts/eco_loops.tcl
+	mkdir -p $(EDEC_SPARE_LOOPS_DIR)
+	rm -f $(EDEC_SPARE_LOOPS_DIR)/*.txt
+	for check in setup hold; do \
+	  corner=$$(if [ $$check = setup ]; then echo slow; else echo fast; fi); \
+	  LOOP_CHECK=$$check LOOP_RC=new LOOP_OUT=$(EDEC_SPARE_LOOPS_DIR) LOOP_KIT=$(KIT_UPDATE_DIR) \
+	    LOOP_DATABASE=$(EDEC_SPARE_DIR)/final.odb LOOP_SPEF=$(EDEC_SPARE_DIR)/views/edec_$$corner.spef \
+	    LOOP_BEFORE=$(EDEC_1G_LOOPS_DIR)/new_$$check.txt LEVEL_SETTINGS=$(EDEC_SPARE_SETTINGS) \
+	    $(call layout_level,$(EDEC_SPARE_LOOPS_DIR)) scripts/eco_loops.tcl 2>&1 | tee $(EDEC_SPARE_LOOPS_DIR)/$$check.log; \
+	done
+
+# The level's own checks: those of edec_1g (floorplan on the placed and final
+# layout, clock report at three corners, both equivalence proofs, hold cells,
+# views in a two-copy top, scan shift through every chain and the reset
+# simulation of its final netlist, loop legs and picture), no constant-output
+# cell but the spares, and the spare groups on the placed and final layout
+# with the check's bad-input test. The picture frames each group.
+.PHONY: edec-spare-checks
+edec-spare-checks: edec-spare
+	$(EDEC_SPARE_MAKE) check-floorplan check-final clock-report equivalence equivalence-placed equivalence-placed-test hold-report
+	$(MAKE) views-check VIEWS_BUILD=$(EDEC_SPARE_DIR) LEVEL_SETTINGS=$(EDEC_SPARE_SETTINGS)
+	$(MAKE) scan-sim BUILD_DIR=$(EDEC_SPARE_DIR)/scan_sim CELL_MODELS=$(EDEC_SPARE_DIR)/cell_models.v \
+	  SCAN_NETLIST=$(EDEC_SPARE_DIR)/final_sim.v SCAN_CHAINS=$(EDEC_SPARE_DIR)/restitch_chains.txt
+	$(MAKE) reset-sim BUILD_DIR=$(EDEC_SPARE_DIR)/reset_netlist RTL_FILES="$(EDEC_SPARE_DIR)/cell_models.v $(EDEC_SPARE_DIR)/final_sim.v" \
+	  SIMULATE_TOP="$(SIMULATE_GATES_TOP)" RESET_SIM_ARGS=+stitched
+	python3 scripts/constant_cells.py $(EDEC_SPARE_DIR)/final.v --spares spare_ | tee $(EDEC_SPARE_DIR)/constant_cells.txt
+	$(MAKE) edec-spare-reach-placed edec-spare-reach edec-spare-reach-test
+	$(MAKE) edec-spare-loops
+	$(EDEC_SPARE_MAKE) picture PICTURE_ARGS="-rd spares=$(EDEC_SPARE_DIR)/spare_cells.txt"
