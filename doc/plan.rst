@@ -504,6 +504,72 @@ The ``scan_en`` tree is planned at global placement, one trunk for each lane
 column and one for the north band, with leaves of at most 32 SE pins
 (``runs/scan_enable_tree.rst``).
 
+Release 1.4
+-----------
+
+Release 1.4 fixes a fault of the error mask by a metal-only ECO. Its base,
+level ``edec_spare``, is the 1 GHz grade built again from the same RTL,
+constraints and kit with groups of spare cells over its logic
+(``flow/edec_spare.tcl``, ``make edec-spare``). Level ``edec_metal`` then
+changes only the metal of that base's routed database.
+
+Spare cells
+~~~~~~~~~~~
+
+A group holds one each of INVx2, INVx4, BUFx2, BUFx4, NAND2xp5, NOR2xp33,
+AND2x4, OR2x4, AOI22xp5, OAI22xp5, XOR2xp5 and XNOR2xp5, an SDFHx1 scan flop,
+and a TIEHI and a TIELO of its own, all LVT. The fix needs one AND2 or OR2 of
+x4 drive after the header decode, so every group has both. The inputs of the
+NAND2, AND2 and AOI22 are tied high and the rest low, and the outputs are
+left open. The flop has its D on the low tie and SE on ``scan_en``, and takes
+its region's clock: a lane's gated clock in the lane, and ``core_clk`` (the
+clock of the packet unit and the output unit) in the north and south bands.
+It is stitched and restitched like every other scan flop. The logic and ties
+are dont_touch, so repair and fill keep them. The flop is not, because the
+clock tree builder stops on a dont_touch register.
+
+The count follows from the reach. Every logic cell needs a whole group within
+20 um, Manhattan, measured to the group's farthest cell. A group packs within
+1.5 um of its anchor, so the anchors are planned at R = 18.5 um over every
+row between the memories' halos, where repair puts cells too. Global
+placement puts the groups on free sites after its timed pass, and they stay
+there, firm:
+
+=============================== ============== ====== ==========================================
+Zone                            Rows (um)      Groups Anchors
+=============================== ============== ====== ==========================================
+lane channel, each of four      16.9 x 131.9   7      a column on the midline, 18.8 um apart
+free area above the west stack  35.3 x 33.4    4      2 rows of 2
+north band, west of keep-out    227.3 x 51.1   25     3 rows of 8, the middle one shifted (9)
+strip under the keep-out        56.1 x 4.1     2      1 row
+south band                      283.4 x 6.0    10     1 row, 28.3 um apart
+header decode                                  1      on the decode's NAND5
+total                                          82     1,230 cells
+=============================== ============== ====== ==========================================
+
+A column on a channel of width w reaches R - w/2 = 10.1 um along it, so its
+anchors may stand 20.1 um apart, and a row in the south band may likewise
+stand 2R - h = 31.0 um apart. The band holds the output unit's cells and the
+clock trees' lower buffers beside the channels and repair buffers anywhere
+under the memories, so it is covered whole. Covered only where logic stood
+at global placement, it left a repair buffer 29.5 um from the nearest group.
+In a free area the 2 x 2 grid leaves every point within W/4 + H/4 = 17.2 um.
+In the north band, with a pitch p of 28.4 um, a point between two shifted rows
+lies within p/4 + g/2 of an anchor and a point on the edge within e + p/2, so
+the rows may stand g = 2R - p/2 = 22.8 um apart and e = R - p/2 = 4.3 um from
+the edges. Three rows then reach 2e + 2g = 54.2 um, and rows without the shift
+would need 36 groups. One more group stands on the header decode, the NAND5
+whose output (the inverted ``take_config``) drives the enable of the
+configuration registers' clock gate and the head pop. The flow finds it from
+that gate and stops if it is missing.
+
+The flow stops if a group spreads wider than planned, or if a sample of the
+rows or a placed cell is out of reach. ``scripts/spare_reach.tcl`` then holds
+the placed and routed layouts to the reach and to 10 um at the header decode,
+and checks that every spare is whole, unresized, in place, tied and clocked as
+planned, with each flop beside a scan flop of its own clock leaf (``make
+edec-spare-checks``).
+
 Test
 ----
 
