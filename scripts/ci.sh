@@ -43,6 +43,12 @@ make edec-1g-place edec-1g-check-floorplan
 python3 scripts/constant_cells.py build/edec_1g/synth.v
 signoff run signoff/edec_1g.toml --early build/edec_1g/place.def -j "$jobs"
 
+# release 1.4: the base with its spare groups through detailed placement, its
+# floorplan check, the groups' reach on the placed design and the constraints
+# on it
+make edec-spare-place edec-spare-check-floorplan edec-spare-reach-placed
+signoff run signoff/edec_spare.toml --early build/edec_spare/place.def -j "$jobs"
+
 # release 1.4: the error mask fix's bench at 1.0 ns, and its error mask cases
 # on release 1.2's RTL, where they must fail (in the simulator, which needs
 # no build of its own)
