@@ -222,6 +222,7 @@ include eco/metal/sources.mk
 include flow/edec_spare.mk
 include eco/metal/bench.mk
 include flow/metal_route.mk
+include flow/edec_metal.mk
 
 checks: check-floorplan check-floorplan-test equivalence equivalence-placed equivalence-placed-test
 

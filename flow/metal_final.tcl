@@ -27,6 +27,20 @@ set_propagated_clock [all_clocks]
 # database and netlist first, since extraction adds nothing to them
 write_db [file join $build_dir final.odb]
 write_verilog -remove_cells $fill_cells [file join $build_dir final.v]
+write_verilog -remove_cells [concat $fill_cells [list $tap_master]] [file join $build_dir final_sim.v]
+write_sdc [file join $build_dir final.sdc]
+
+# view constraints without the input driving cells, as the final stage writes them
+file mkdir [file join $build_dir views]
+set source [open [file join $build_dir final.sdc]]
+set view_sdc [open [file join $build_dir views edec.sdc] w]
+while {[gets $source line] >= 0} {
+  if {![string match set_driving_cell* $line]} {
+    puts $view_sdc $line
+  }
+}
+close $source
+close $view_sdc
 
 set spef [file join $build_dir final_slow.spef]
 extract_parasitics -ext_model_file $rc_rules
