@@ -68,18 +68,42 @@ edec-metal-paths: $(EDEC_METAL_DIR)/routed.done scripts/metal_paths.tcl
 	done
 	cat $(EDEC_METAL_PATHS_DIR)/base_*.txt $(EDEC_METAL_PATHS_DIR)/metal_*.txt
 
-# The ECO's netlist against the fixed RTL, with the base's synthesis as the
-# guide, since the ECO keeps that synthesis's nets.
-.PHONY: equivalence-metal
-equivalence-metal: $(EDEC_METAL_DIR)/routed.done
-	LEVEL_SETTINGS=$(EDEC_METAL_SETTINGS) $(call equivalence_level,$(EDEC_METAL_DIR),$(METAL_RTL_FILES),$(EDEC_SPARE_DIR)/synth_hints) \
+# The ECO's netlist against the fixed RTL's synthesis, proved pin by pin with
+# ABC as for edec_eco2, because the equivalence checker gave no answer on the
+# final netlist (equivalence-metal-tool, runs/release_1_4.rst). The spare
+# flops have no twin, and the check holds that only scan inputs read them.
+# The base's netlist, which lacks the fix, must be refuted.
+METAL_CHECK = python3 scripts/eco_patch.py --check --spare-registers spare_ --target $(EDEC_METAL_DIR)/synth.v \
+  --liberty $(ECO2_LIBS) --macro fakeram7_64x256 fakeram_256x64
+
+.PHONY: equivalence-metal equivalence-metal-tool
+equivalence-metal: $(EDEC_METAL_DIR)/routed.done $(EDEC_METAL_DIR)/synth.v scripts/eco_patch.py
+	mkdir -p $(EDEC_METAL_DIR)/equivalence_abc
+	$(METAL_CHECK) --routed $(EDEC_METAL_DIR)/final.v --out $(EDEC_METAL_DIR)/equivalence_abc/check.json \
+	  2>&1 | tee $(EDEC_METAL_DIR)/equivalence_abc.log
+	if $(METAL_CHECK) --routed $(EDEC_SPARE_DIR)/final.v --out $(EDEC_METAL_DIR)/equivalence_abc/base.json \
+	    > $(EDEC_METAL_DIR)/equivalence_abc_base.log 2>&1; then \
+	  echo "TEST FAILED: the check passes the base's netlist, which lacks the fix"; exit 1; fi
+	grep -q "CHECK FAILED" $(EDEC_METAL_DIR)/equivalence_abc_base.log || \
+	  { echo "TEST FAILED: the check stopped without refuting the base"; tail -5 $(EDEC_METAL_DIR)/equivalence_abc_base.log; exit 1; }
+	grep "differs\|CHECK FAILED" $(EDEC_METAL_DIR)/equivalence_abc_base.log | head -5
+	echo "METAL EQUIVALENCE TEST PASSED"
+
+# the equivalence checker on the final netlist, against the fixed RTL
+equivalence-metal-tool: $(EDEC_METAL_DIR)/routed.done
+	LEVEL_SETTINGS=$(EDEC_METAL_SETTINGS) $(call equivalence_level,$(EDEC_METAL_DIR),$(METAL_RTL_FILES),$(EDEC_METAL_DIR)/synth_hints) \
 	  $(EDEC_METAL_DIR)/final_sim.v 2>&1 | tee $(EDEC_METAL_DIR)/equivalence.log
 
-# the error mask cases on the ECO's netlist
+# The error mask cases on the ECO's netlist, where every case passes, and on
+# the base's, where the three error mask cases fail as on release 1.2's RTL.
+metal_netlist_bench = $(SIMULATE_GATES_TOP) edec_tb $(ECO2_BENCH_MODELS) $(CELL_MODELS) $(1) $(METAL_TB_FILES)
+
 .PHONY: edec-metal-mask-netlist
 edec-metal-mask-netlist: $(EDEC_METAL_DIR)/routed.done $(CELL_MODELS) eco/metal/run_mask_cases.sh
-	BENCH="$(SIMULATE_GATES_TOP) edec_tb $(ECO2_BENCH_MODELS) $(CELL_MODELS) $(EDEC_METAL_DIR)/final_sim.v $(METAL_TB_FILES)" \
+	BENCH="$(call metal_netlist_bench,$(EDEC_METAL_DIR)/final_sim.v)" \
 	  eco/metal/run_mask_cases.sh $(EDEC_METAL_DIR)/mask_netlist $(METAL_MASK_FIXED)
+	BENCH="$(call metal_netlist_bench,$(EDEC_SPARE_DIR)/final_sim.v)" \
+	  eco/metal/run_mask_cases.sh $(EDEC_METAL_DIR)/mask_base_netlist $(METAL_MASK_RELEASED)
 
 # The level's own checks after its sign-off run: spares used and left, the
 # masks changed (the GDS comparison, already a gate of the build), the nets
@@ -91,12 +115,14 @@ edec-metal-checks: edec-metal
 	python3 scripts/spares_used.py $(EDEC_SPARE_DIR)/spare_cells.txt $(EDEC_METAL_DIR)/spares_used.txt \
 	  | tee $(EDEC_METAL_DIR)/spares_used_by_kind.txt
 	cat $(EDEC_METAL_DIR)/gds_layers.txt
+	$(MAKE) metal-route-test
 	echo "nets rerouted: $$(wc -l < $(EDEC_METAL_DIR)/changed_nets.txt)" | tee $(EDEC_METAL_DIR)/nets_rerouted.txt
-	$(MAKE) edec-metal-paths equivalence-metal edec-metal-mask-netlist
+	$(MAKE) edec-metal-paths equivalence-metal
+	$(MAKE) edec-metal-mask-netlist CELL_MODELS=$(EDEC_METAL_DIR)/cell_models.v
 	$(MAKE) views-check VIEWS_BUILD=$(EDEC_METAL_DIR) LEVEL_SETTINGS=$(EDEC_METAL_SETTINGS)
-	$(MAKE) scan-sim BUILD_DIR=$(EDEC_METAL_DIR)/scan_sim CELL_MODELS=$(BUILD_DIR)/cell_models.v \
+	$(MAKE) scan-sim BUILD_DIR=$(EDEC_METAL_DIR)/scan_sim CELL_MODELS=$(EDEC_METAL_DIR)/cell_models.v \
 	  SCAN_NETLIST=$(EDEC_METAL_DIR)/final_sim.v SCAN_CHAINS=$(EDEC_SPARE_DIR)/restitch_chains.txt
-	$(MAKE) reset-sim BUILD_DIR=$(EDEC_METAL_DIR)/reset_netlist RTL_FILES="$(BUILD_DIR)/cell_models.v $(EDEC_METAL_DIR)/final_sim.v" \
+	$(MAKE) reset-sim BUILD_DIR=$(EDEC_METAL_DIR)/reset_netlist RTL_FILES="$(EDEC_METAL_DIR)/cell_models.v $(EDEC_METAL_DIR)/final_sim.v" \
 	  SIMULATE_TOP="$(SIMULATE_GATES_TOP)" RESET_SIM_ARGS=+stitched
 	$(MAKE) edec-metal-picture
 

@@ -428,6 +428,37 @@ def register_name(instance):
     return instance.split("$")[0]
 
 
+def check_spare_registers(netlist, names):
+    """A spare flop has no twin in the RTL. It may stand apart only while its
+    output reaches nothing but scan inputs, which scan_en holds off."""
+    readers = {}
+    for instance, (master, pins) in netlist.instances.items():
+        for pin, net in pins.items():
+            readers.setdefault(net, []).append((instance, pin))
+    outputs = {"Q", "QN", "Y"}
+
+    # through the buffers, inverters and delay cells that repair puts on a
+    # scan link
+    def reach(instance, net, seen):
+        for reader, reader_pin in readers.get(net, []):
+            if reader == instance or reader_pin == "SI":
+                continue
+            master = netlist.instances[reader][0]
+            if not master.startswith(("BUF", "HB", "INV")) or reader in seen:
+                sys.exit("CHECK FAILED: spare register drives %s/%s (%s)" % (reader, reader_pin, master))
+            seen.add(reader)
+            for pin, next_net in netlist.instances[reader][1].items():
+                if pin == "Y":
+                    reach(reader, next_net, seen)
+
+    for instance, (master, pins) in netlist.instances.items():
+        if register_name(instance) not in names:
+            continue
+        for pin, net in pins.items():
+            if pin in outputs:
+                reach(instance, net, set())
+
+
 # patch
 
 
@@ -530,6 +561,8 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--ignore-port", nargs="*", default=["scan_out*"],
                         help="outputs that the synthesized netlist leaves tied, such as the scan outputs")
+    parser.add_argument("--spare-registers", default="",
+                        help="name prefix of spare registers, which need no twin while only scan inputs read them")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -621,6 +654,12 @@ def main():
                 if difference:
                     changed.append(key)
             removed = sorted(key for key in old_sinks if key not in new_sinks and key[0] != "port")
+            if arguments.spare_registers:
+                spares = [key for key in removed
+                          if key[0] == "register" and key[1].startswith(arguments.spare_registers)]
+                check_spare_registers(routed, [key[1] for key in spares])
+                removed = [key for key in removed if key not in spares]
+                print("spare registers without a twin, read by scan inputs alone: %d" % len(spares))
             if arguments.check and (changed or added or removed):
                 for key in (changed + added + removed)[:20]:
                     print("  differs %s %s %s" % tuple(key))
