@@ -300,18 +300,22 @@ equivalence-placed: $(BUILD_DIR)/place.v $(BUILD_DIR)/synth.v
 equivalence-placed-test: $(BUILD_DIR)/place_fault.v $(BUILD_DIR)/synth.v
 	$(EQUIVALENCE_PLACED_TEST) $(BUILD_DIR)/place_fault.v 2>&1 | tee $(BUILD_DIR)/equivalence_placed_test.log
 
-# Everything from a clean checkout: the four levels (the baseline, both ECOs
-# and the 1 GHz grade), their sign-off runs, then the project's own checks.
+# Everything from a clean checkout: the six levels (the baseline, both ECOs,
+# the 1 GHz grade, its base with spare cells and the metal-only ECO on it),
+# their sign-off runs, then the project's own checks. The metal-only ECO's
+# GDS comparison with its base is part of its build, ahead of sign-off.
 # The scan and reset simulations are required targets, and the committed pin
 # tables must match the layout. SIGNOFF_FLAGS=--release holds every run to
 # the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: gds views eco eco2 edec-1g
+signoff: gds views eco eco2 edec-1g edec-spare edec-metal
 	signoff run signoff/edec.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/edec_eco.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/edec_eco2.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/edec_1g.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/edec_spare.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/edec_metal.toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks check-final clock-report reset-sim check-eco check-eco-test check-eco-test-final decap-report eco-loops
 	$(MAKE) views-check
 	$(MAKE) views-check VIEWS_BUILD=$(ECO_DIR)
@@ -322,6 +326,9 @@ signoff: gds views eco eco2 edec-1g
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_DIR)/final_sim.v SCAN_CHAINS=$(BUILD_DIR)/restitch_chains.txt
 	$(MAKE) eco2-checks
 	$(MAKE) edec-1g-checks
+	$(MAKE) edec-spare-checks
+	$(MAKE) metal-mask-cases metal-mask-released metal-mask-packet metal-mask-test
+	$(MAKE) edec-metal-checks
 
 clean:
 	rm -rf $(BUILD_DIR)
