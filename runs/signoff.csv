@@ -59,3 +59,33 @@ edec_eco2,setup_slack_ns,0.018068
 edec_eco2,synth_cells,52194
 edec_eco2,timed_endpoints,57072
 edec_eco2,wire_length_um,535893
+edec_metal,bench_cycles,18391
+edec_metal,bench_tokens_per_cycle,0.965
+edec_metal,cell_area_um2,8882.34
+edec_metal,core_area_um2,53561.1
+edec_metal,die_area_um2,54586.1
+edec_metal,excepted_endpoints,436
+edec_metal,exceptions,8
+edec_metal,hold_slack_ns,0.002639
+edec_metal,max_delays_ns,11
+edec_metal,period_ns,1
+edec_metal,power_mw,135.958
+edec_metal,setup_slack_ns,0.057087
+edec_metal,synth_cells,51759
+edec_metal,timed_endpoints,57276
+edec_metal,wire_length_um,519895
+edec_spare,bench_cycles,18391
+edec_spare,bench_tokens_per_cycle,0.965
+edec_spare,cell_area_um2,8882.34
+edec_spare,core_area_um2,53561.1
+edec_spare,die_area_um2,54586.1
+edec_spare,excepted_endpoints,436
+edec_spare,exceptions,8
+edec_spare,hold_slack_ns,0.002639
+edec_spare,max_delays_ns,11
+edec_spare,period_ns,1
+edec_spare,power_mw,135.958
+edec_spare,setup_slack_ns,0.057087
+edec_spare,synth_cells,51991
+edec_spare,timed_endpoints,57276
+edec_spare,wire_length_um,519878
