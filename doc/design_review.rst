@@ -23,6 +23,14 @@ Release 1.3 (a 1 GHz grade built afresh from release 1.2's RTL, level
 ``edec_1g``) brought three more rows on the plan, DR-12 to DR-14. They are
 covered by the level's own reports rather than testbench runs.
 
+Release 1.4 (spare cells in the 1 GHz grade's base, level ``edec_spare``, and
+a metal-only ECO on it, level ``edec_metal``) brought DR-15 to DR-20. Two
+readings found them: one of the released function at the ports (the RTL with
+release 1.2's patch, the interface and the testbench's description), which
+gave DR-15 and DR-16, and one of the release 1.4 plan against the released
+flow and its records. The testbench runs are again the ``cut`` run's cases of
+the release 1.4 sources (``make metal-mask-cases``).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -296,3 +304,77 @@ covered by the level's own reports rather than testbench runs.
      - identical synthesized netlists and final DEFs of the three released
        levels before and after (``runs/level_settings.rst``), and the release
        run's figures for them
+   * - DR-15
+     - A configuration with ``error_mask`` 0x10, a bad packet (type 9, length
+       0), then a configuration with mask 0. The code-5 word waits in the
+       packet unit until the status queue polls it, once every six cycles,
+       and is judged by the mask at that moment, while the second
+       configuration is taken a cycle after the bad header. The word appears
+       about five times in six. A refused packet before a mask that hides
+       code 6 loses its word the same way, and so does the table builder's
+       code-1 word after a fabric reset when stream 0 is stalled and the
+       queue is full. Every released level has the fault.
+     - high
+     - A configuration waits at the head while the packet unit's own status
+       word or the builder's is still held. Both terms are register outputs,
+       so one gate follows the header decode. Done as release 1.4's
+       metal-only ECO, ``edec_metal``, from spare cells.
+     - ``cut`` cases ``poll`` (every phase of the poll), ``queue`` (queue
+       full) and ``builder``; they fail on release 1.2's RTL, ``builder``
+       fails without the builder's term (``make metal-mask-released``,
+       ``make metal-mask-packet``), and all pass on the fixed RTL and on the
+       ECO's netlist (``runs/metal_bench.rst``, ``runs/release_1_4.rst``)
+   * - DR-16
+     - A group's first packet holds all of its ``value_count`` values, or the
+       group stops with code 2 or 4, and a fabric reset comes before its last
+       packet. The interface said that every open group ends with code 7,
+       while the lane has already sent the group's end. It also said that
+       every output comes straight from a register.
+     - medium
+     - The interface says that a group that has ended keeps its end at a
+       fabric reset, and that ``tokN_valid``, ``bs_ready`` and ``bs_room`` are
+       a register gated by the reset block signal. No gate changed.
+     - ``cut`` case ``ended``, which passes on release 1.2's RTL too
+   * - DR-17
+     - The released ECO stages destroy each changed net's wire and run the
+       detailed router over the whole database, which moves neighbours and
+       clock trunks on M4 to M7 (release 1.2's ECO rerouted 1,047 nets). The
+       metal-only ECO must hold every mask from M6 and V5 up.
+     - high
+     - The changed nets are routed in a session of their own from the base's
+       DEF, with every other net held as special wiring and the changed nets
+       on M2 to M5, and their wiring is spliced into the patched DEF. The
+       whole block is timed again at every corner.
+     - the GDS comparison by layer before sign-off (``make
+       edec-metal-layers``, seen to fail on a moved cell) and sign-off's
+       frozen check with ``base_layers`` and the masks from M6 up
+   * - DR-18
+     - The fix as first planned put two gates in series after the header
+       decode, about 90 ps at SS with its wire, more than ``edec_1g``'s worst
+       slack of +74.3 ps.
+     - medium
+     - The register terms are combined apart from the header decision, one
+       gate of x4 drive follows the header decode, and a spare group stands
+       within 10 um of it.
+     - the header-decision path's slack before and after
+       (``runs/release_1_4.rst``) and sign-off's slack check on
+       ``edec_metal``
+   * - DR-19
+     - The level's bench already has twelve runs, the sign-off command's
+       limit, and the planned case covered only the packet unit's own words,
+       so a fix without the builder's term would pass.
+     - medium
+     - The new cases go into the existing ``cut`` run, and a builder case
+       withholds stream 0's credits until the queue is full.
+     - ``cut`` case ``builder``, which fails on the RTL with the packet
+       unit's term alone (``make metal-mask-packet``)
+   * - DR-20
+     - At 13 cells a group, 1% of the cells is about 40 groups, which leaves
+       cells far from any spare, and the output unit's cells in the south
+       band were 33 to 41 um from the nearest planned group.
+     - medium
+     - The count comes from a 20 um reach over every place where logic
+       sits, the south band included.
+     - the reach check on the placed and final layout (``make
+       edec-spare-checks``), with every logic cell's distance to its nearest
+       whole group

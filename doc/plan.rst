@@ -570,6 +570,53 @@ and checks that every spare is whole, unresized, in place, tied and clocked as
 planned, with each flop beside a scan flop of its own clock leaf (``make
 edec-spare-checks``).
 
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The fix holds a configuration at the head while a status word raised before
+it is still held, by the packet unit (codes 5 and 6) or by the table builder
+(code 1 after a fabric reset), so that the status queue judges every word by
+the mask in force when its packet was taken. In the RTL it is one more term
+of ``take_config`` (``eco/metal/rtl.patch``):
+
+.. code-block:: systemverilog
+
+   assign config_free = !status_valid && !builder_status_valid;
+
+Both terms are register outputs, so they are combined apart from the header
+decision. On the base the header decode is a NAND5 whose output is the
+inverted ``take_config``. A spare NAND2 of the group beside it takes the two
+valid registers' inverted outputs, which gives the held term, and a spare
+OR2x4 takes the decode's output and the held term and drives the decode's two
+loads (the clock gate's enable and the head pop). So exactly one gate follows
+the header decode, and the register terms settle long before it.
+
+The budget comes from the kit's Liberty tables at SS. From its A input the
+OR2x4 takes 47 to 55 ps at 80 ps of input slew (the NAND5's edge) and 3 to
+6 fF of load, while it gives the two loads a sharper edge than the NAND5 did,
+so 50 ps was allowed. The header decision's worst path on the base runs into
+the head pop with +315.6 ps at SS in our extraction, and +453.5 ps into the
+clock gate's enable, so the fix fits with room to spare. The stage
+(``flow/metal_eco.tcl``) finds the decode from the configuration registers'
+clock gate, takes the nearest free spares of each kind, changes connections
+only, and lists the changed nets: the decode's output, the two valid
+registers' outputs, the two new nets and the two tie nets that the spares
+leave.
+
+The released ECO stages destroy each changed net's wire and run the detailed
+router over the whole database, which moves neighbours and clock trunks.
+Here the changed nets are routed in a session of their own, opened from the
+patched DEF, in which every other net is held as special wiring and the
+changed nets may use M2 to M5 (``flow/metal_route.tcl``). Their wiring is
+then spliced into the patched DEF (``scripts/def_splice.py``), which fails if
+any other net, the components or the supply wiring differ from the base. A
+changed net with wire above M5 keeps it, and none of the fix's nets has any.
+The GDS of the result is compared with the base's layer by layer before
+anything else reads it (``scripts/gds_layers.py``), and only M1 to M5 and V1
+to V4 may differ. The whole block is then timed at every corner for its
+views, and signed off with ``base_layers`` and the masks from M6 and V5 up
+frozen against the base.
+
 Test
 ----
 
