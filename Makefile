@@ -309,13 +309,20 @@ equivalence-placed-test: $(BUILD_DIR)/place_fault.v $(BUILD_DIR)/synth.v
 # the release bars.
 SIGNOFF_FLAGS ?=
 
+# The sign-off runs go two at a time on seven cores each, which took 21
+# minutes a pair for edec_spare and edec_metal against about 20 for one run
+# on every core. Each run's report is printed whole when it ends.
+SIGNOFF_LEVELS := edec edec_eco edec_eco2 edec_1g edec_spare edec_metal
+SIGNOFF_JOBS ?= 7
+
+.PHONY: signoff-runs $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
+signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
+
+$(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 signoff: gds views eco eco2 edec-1g edec-spare edec-metal
-	signoff run signoff/edec.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/edec_eco.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/edec_eco2.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/edec_1g.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/edec_spare.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/edec_metal.toml $(SIGNOFF_FLAGS)
+	$(MAKE) -j2 --output-sync=target signoff-runs
 	$(MAKE) checks check-final clock-report reset-sim check-eco check-eco-test check-eco-test-final decap-report eco-loops
 	$(MAKE) views-check
 	$(MAKE) views-check VIEWS_BUILD=$(ECO_DIR)
