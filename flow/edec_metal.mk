@@ -109,7 +109,9 @@ edec-metal-mask-netlist: $(EDEC_METAL_DIR)/routed.done $(CELL_MODELS) eco/metal/
 # masks changed (the GDS comparison, already a gate of the build), the nets
 # rerouted, the paths through the fix, the equivalence proof, the scan shift
 # through every chain and the reset simulation of the ECO's netlist, the
-# error mask cases on it, the views in a two-copy top and the picture.
+# error mask cases on it, the views in a two-copy top and the picture. The
+# ECO's database is read from the spliced DEF, which lists the supply pins
+# first, so its LEF abstract holds edec_1g's lines with VDD and VSS first.
 .PHONY: edec-metal-checks
 edec-metal-checks: edec-metal
 	python3 scripts/spares_used.py $(EDEC_SPARE_DIR)/spare_cells.txt $(EDEC_METAL_DIR)/spares_used.txt \
@@ -118,6 +120,9 @@ edec-metal-checks: edec-metal
 	$(MAKE) metal-route-test
 	echo "nets rerouted: $$(wc -l < $(EDEC_METAL_DIR)/changed_nets.txt)" | tee $(EDEC_METAL_DIR)/nets_rerouted.txt
 	$(MAKE) edec-metal-paths equivalence-metal
+	cmp $(EDEC_SPARE_DIR)/views/edec.lef $(EDEC_1G_DIR)/views/edec.lef
+	diff <(sort $(EDEC_METAL_VIEW_DIR)/edec.lef) <(sort $(EDEC_1G_DIR)/views/edec.lef)
+	echo "edec_spare's LEF is edec_1g's; edec_metal's holds the same lines"
 	$(MAKE) edec-metal-mask-netlist CELL_MODELS=$(EDEC_METAL_DIR)/cell_models.v
 	$(MAKE) views-check VIEWS_BUILD=$(EDEC_METAL_DIR) LEVEL_SETTINGS=$(EDEC_METAL_SETTINGS)
 	$(MAKE) scan-sim BUILD_DIR=$(EDEC_METAL_DIR)/scan_sim CELL_MODELS=$(EDEC_METAL_DIR)/cell_models.v \
