@@ -142,6 +142,36 @@ Which database is which grade: ``edec_eco2`` (``build/edec_eco2/``) is the
 1 GHz grade. ``edec`` and ``edec_eco`` are the 900 MHz levels of releases 1.0
 and 1.1 without release 1.2's function.
 
+The metal-only ECO
+------------------
+
+Release 1.4 adds two levels at the 1 GHz grade's limits, in the same slot.
+``edec_spare`` (``build/edec_spare/``) is the 1 GHz grade built again with 82
+groups of spare cells in its base. It has release 1.2's function. ``edec_metal``
+(``build/edec_metal/``) is ``edec_spare`` with the error mask fix (DR-15 of
+the design review) wired from those spares by a metal-only ECO. It shares
+``edec_spare``'s base masks: every cell, fill and tap stands where the base
+has it, and only M1 to M5 and V1 to V4 differ (the GDS comparison by layer,
+and sign-off's frozen check with ``base_layers`` and the masks from M6 up).
+A chip that has committed ``edec_spare``'s base layers can therefore take
+``edec_metal`` by new metal and via masks alone.
+
+``edec_spare``'s LEF abstract is the same file as ``edec_1g``'s.
+``edec_metal``'s holds the same lines, with the VDD and VSS pins written
+first, because its database is read from the spliced DEF. Power and IR drop
+are 135.96 mW for the workload at TT and 1 GHz and 1.82% with the same bumps,
+for both levels. Nothing else changes for the chip against ``edec_1g``.
+
+Which database is which grade: ``edec_eco2`` is the 900 MHz grade and
+``edec_metal`` the 1 GHz grade that the chip takes. ``edec_1g`` and
+``edec_spare`` are 1 GHz levels without the fix, and ``edec_spare`` is
+``edec_metal``'s base. The error mask fault DR-15 is carried by ``edec``,
+``edec_eco``, ``edec_eco2``, ``edec_1g`` and ``edec_spare``: on those a bad
+or refused packet directly followed by a configuration that changes
+``error_mask`` is judged by the new mask about five times in six. Only
+``edec_metal`` is free of it, so a chip that keeps ``edec_eco2`` should not
+change ``error_mask`` right behind a packet that can raise code 5 or 6.
+
 Copies and placement
 --------------------
 
