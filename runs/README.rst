@@ -17,7 +17,11 @@ detailed routing, at the 1.0 ns core clock and the updated RC; the trial's
 sign-off run was stopped after 24 checks had passed, timing among them
 (``edec_1g_trial.rst``). The first full sign-off of the level's build failed
 power and IR, whose workload named the bench run without its 1.0 ns period,
-and the record check, for want of a recorded run; the recorded run passed.
+and the record check, for want of a recorded run; the recorded run passed. The edec_spare
+rows before its sign-off give our own extraction at SS and hold at FF after
+detailed routing (``spare_cells.rst``), and the edec_metal row our own
+extraction at SS after the ECO's routing (``metal_eco.rst``). Their sign-off
+rows give hold at TT, the worst corner there.
 
 =============================== ============ ============= ============ ====== ========= ===== ======Run                             Stage        core_clk WNS  fab_clk WNS  TNS    Hold      Overf DRC   Area (um2)
 =============================== ============ ============= ============ ====== ========= ===== =============
@@ -69,6 +73,12 @@ release 1.3, edec (clean)       sign-off     +109.5 ps     pass         0      +
 release 1.3, edec_eco (clean)   sign-off     +103.4 ps     pass         0      +9.7 ps   0     0     29,576
 release 1.3, edec_eco2 (clean)  sign-off     +18.1 ps      pass         0      +9.8 ps   0     0     29,621
 release 1.3, edec_1g (clean)    sign-off     +74.3 ps      pass         0      +9.6 ps   0     0     29,620
+edec_spare, 72 groups           detail route +48.0 ps      n/a          0      n/a       0     n/a   n/a
+edec_spare, 77 groups           detail route +32.4 ps      n/a          0      n/a       0     n/a   n/a
+edec_spare, 82 groups           detail route +47.9 ps      +147.3 ps    0      +1.3 ps   0     n/a   29,758
+edec_metal on the 82 groups     ECO route    +47.9 ps      +147.3 ps    0      n/a       n/a   n/a   29,758
+edec_spare sign-off, recorded   sign-off     +57.1 ps      pass         0      +2.6 ps   0     0     29,758
+edec_metal sign-off, recorded   sign-off     +57.1 ps      pass         0      +2.6 ps   0     0     29,758
 =============================== ============ ============= ============ ====== ========= ===== =============
 
 Records
@@ -128,5 +138,13 @@ Records
   synthesis and edec_1g's fix.
 * ``release_1_3.rst``: release 1.3, the 1 GHz grade, with the before-and-after
   table and the clean release run.
+* ``metal_bench.rst``: the error mask cases of release 1.4 on the fixed RTL,
+  release 1.2's and the fix without the builder's term.
+* ``metal_route.rst``: the held-mask routing, the splice and the GDS
+  comparison of the metal-only ECO, tried on edec_1g.
+* ``spare_cells.rst``: the spare groups of edec_spare, the tries that set
+  their count, and the base's figures.
+* ``metal_eco.rst``: the error mask fix wired from two spares, with the nets,
+  masks and timing through the fix.
 * ``signoff.csv``: the figures of the latest recorded runs of the levels,
   written by the sign-off command.
