@@ -11,8 +11,10 @@ functional ECO (level ``edec_eco2``): a barrier that finds groups open cuts
 them instead of waiting for ever. Release 1.3 adds a 1 GHz grade of the same
 block (level ``edec_1g``), built afresh from release 1.2's RTL on the updated
 kit with the same die, pins and keep-out. The chip carries two copies and
-takes the ``edec_eco2`` database at 900 MHz or the ``edec_1g`` database at
-1 GHz. Release 1.4, in progress, adds two levels at 1 GHz.
+took the ``edec_eco2`` database at 900 MHz or the ``edec_1g`` database at
+1 GHz. Release 1.4 adds a base with spare cells at 1 GHz (``edec_spare``) and
+a metal-only ECO on it (``edec_metal``), which fixes the error mask fault and
+is the database that the chip now takes at 1 GHz.
 
 ========================= ======= ========== ================================
 Level                     Release Core clock Built by
@@ -21,8 +23,8 @@ Level                     Release Core clock Built by
 ``edec_eco``              1.0     900 MHz    ``make eco``
 ``edec_eco2``             1.2     900 MHz    ``make eco2``
 ``edec_1g``               1.3     1 GHz      ``make edec-1g``
-``edec_spare``            1.4     1 GHz      in progress
-``edec_metal``            1.4     1 GHz      in progress
+``edec_spare``            1.4     1 GHz      ``make edec-spare``
+``edec_metal``            1.4     1 GHz      ``make edec-metal``
 ========================= ======= ========== ================================
 
 Each release is rebuilt from a clean checkout of its commit, with the tools
@@ -114,24 +116,47 @@ for ``edec_eco2`` is the baseline's row above.
 Release 1.4
 -----------
 
-Release 1.4 is in progress and has no commit yet. It adds two levels at
-1 GHz. ``edec_spare`` is the 1 GHz grade rebuilt with spare cell groups in
-its base, and it keeps ``edec_eco2``'s ports, pins, their order and outline
-as ``edec_1g`` does. ``edec_metal`` is a metal-only ECO on ``edec_spare``'s
-routed database that fixes the error mask fault (DR-15 in the design review),
-which every released level keeps as a listed miss. The fix is wired from
-spare cells of the base on M1 to M5 and V1 to V4 alone. Sign-off judges the
-ECO against the base's final database, in which every cell, fill and tap
-stays where it stands and the masks from M6 and V5 up are the base's.
+Release 1.4 (commit 2c173fd, record ``runs/release_1_4.rst``) fixes the
+error mask fault (DR-15 in the design review) by a metal-only ECO. A status
+word of the packet unit or of the table builder that the status queue had
+not yet taken could be judged by the error mask of a configuration taken
+after it. With the fix a configuration waits at the head while such a word
+is held, so each word is judged by the mask in force when its packet was
+taken. The RTL fix is ``eco/metal/rtl.patch``, and ``make metal-sources``
+applies it under ``build/metal/src`` after release 1.2's patches.
 
-In the fault, a status word of the packet unit or of the table builder that
-the status queue has not yet taken could be judged by the error mask of a
-configuration packet taken after it. With the fix, a configuration waits at
-the head of the input until those words are taken, so each word is judged
-by the mask in force when its packet was taken. The RTL fix is
-``eco/metal/rtl.patch``. ``make metal-sources`` applies it under
-``build/metal/src`` after release 1.2's patches in ``build/eco2/src``, and
-the ECO's design runs the fixed RTL with release 1.2's bench at 1.0 ns.
+Level ``edec_spare`` is the 1 GHz grade built again with 82 groups of spare
+cells in its base (``runs/spare_cells.rst``), and keeps ``edec_eco2``'s
+ports, pins, their order and outline as ``edec_1g`` does. It has release
+1.2's function, so it keeps DR-15. Level ``edec_metal`` wires the fix from
+two of its spares, a NAND2 and an OR2x4 beside the header decode, reroutes
+seven nets with every other wire held, and changes only M1 to M5 and V1 to
+V4 (``runs/metal_eco.rst``). Sign-off judges it against the base's final
+database with ``base_layers`` and the masks from M6 and V5 up frozen: no
+cell added, removed, resized or moved. The error mask cases of the patched
+bench fail on release 1.2's RTL and on the base's netlist and pass on the
+fixed RTL and the ECO's netlist (``runs/metal_bench.rst``), and the interface
+now says that a group that has ended keeps its end at a fabric reset
+(DR-16).
+
+Closed with release 1.4: DR-15 on ``edec_metal``, and DR-16 to DR-20 of the
+design review, each with the check that covers it. Both new levels have
+hand-off views, pass the views check, and their LEF abstracts hold
+``edec_1g``'s lines (``edec_spare``'s is the same file).
+
+Open with release 1.4:
+
+* Hold is +2.6 ps at TT on both levels (+9.6 ps on ``edec_1g``). The flow's
+  worst hold is a scan chain head at FF, not a spare path.
+* Setup is +57.1 ps at SS against ``edec_1g``'s +74.3 ps, as the groups take
+  free sites inside the lane channels.
+* The count is 82 groups, above the plan's 57 to 77, because repair puts
+  buffers anywhere in the south band.
+* The equivalence checker gave no answer on the ECO's final netlist, and
+  ABC's proof stands in.
+* No spare flop was used and no repair with spare buffers was needed, so
+  neither has been tried, and no net of the fix had wire above M5.
+* Every released level keeps DR-15 as a listed miss.
 
 Release 1.3
 -----------

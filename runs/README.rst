@@ -79,6 +79,12 @@ edec_spare, 82 groups           detail route +47.9 ps      +147.3 ps    0      +
 edec_metal on the 82 groups     ECO route    +47.9 ps      +147.3 ps    0      n/a       n/a   n/a   29,758
 edec_spare sign-off, recorded   sign-off     +57.1 ps      pass         0      +2.6 ps   0     0     29,758
 edec_metal sign-off, recorded   sign-off     +57.1 ps      pass         0      +2.6 ps   0     0     29,758
+release 1.4, edec (clean)       sign-off     +109.5 ps     pass         0      +8.5 ps   0     0     29,575
+release 1.4, edec_eco (clean)   sign-off     +103.4 ps     pass         0      +9.7 ps   0     0     29,576
+release 1.4, edec_eco2 (clean)  sign-off     +18.1 ps      pass         0      +9.8 ps   0     0     29,621
+release 1.4, edec_1g (clean)    sign-off     +74.3 ps      pass         0      +9.6 ps   0     0     29,620
+release 1.4, edec_spare (clean) sign-off     +57.1 ps      pass         0      +2.6 ps   0     0     29,758
+release 1.4, edec_metal (clean) sign-off     +57.1 ps      pass         0      +2.6 ps   0     0     29,758
 =============================== ============ ============= ============ ====== ========= ===== =============
 
 Records
@@ -146,5 +152,7 @@ Records
   their count, and the base's figures.
 * ``metal_eco.rst``: the error mask fix wired from two spares, with the nets,
   masks and timing through the fix.
+* ``release_1_4.rst``: release 1.4, the base with spare cells and the
+  metal-only ECO, with the before-and-after table and the clean release run.
 * ``signoff.csv``: the figures of the latest recorded runs of the levels,
   written by the sign-off command.
