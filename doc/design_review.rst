@@ -345,9 +345,9 @@ the release 1.4 sources (``make metal-mask-cases``).
        DEF, with every other net held as special wiring and the changed nets
        on M2 to M5, and their wiring is spliced into the patched DEF. The
        whole block is timed again at every corner.
-     - the GDS comparison by layer before sign-off (``make
-       edec-metal-layers``, seen to fail on a moved cell) and sign-off's
-       frozen check with ``base_layers`` and the masks from M6 up
+     - the GDS comparison by layer, a step of ``make edec-metal`` ahead of
+       sign-off, and its test on a moved cell (``make metal-route-test``);
+       sign-off's frozen check with ``base_layers`` and the masks from M6 up
    * - DR-18
      - The fix as first planned put two gates in series after the header
        decode, about 90 ps at SS with its wire, more than ``edec_1g``'s worst
