@@ -147,7 +147,10 @@ hand-off views, pass the views check, and their LEF abstracts hold
 Open with release 1.4:
 
 * Hold is +2.6 ps at TT on both levels (+9.6 ps on ``edec_1g``). The flow's
-  worst hold is a scan chain head at FF, not a spare path.
+  worst hold is a scan chain head at FF, not a spare path. Its port net is
+  priced by the placement estimate at twice its routed load, so repair left
+  it one hold buffer short, and the flow has no hold pass on the routed
+  extraction.
 * Setup is +57.1 ps at SS against ``edec_1g``'s +74.3 ps, as the groups take
   free sites inside the lane channels.
 * The count is 82 groups, above the plan's 57 to 77, because repair puts

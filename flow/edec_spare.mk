@@ -74,3 +74,20 @@ edec-spare-checks: edec-spare
 	$(MAKE) edec-spare-reach-placed edec-spare-reach edec-spare-reach-test
 	$(MAKE) edec-spare-loops
 	$(EDEC_SPARE_MAKE) picture PICTURE_ARGS="-rd spares=$(EDEC_SPARE_DIR)/spare_cells.txt"
+
+# The base's worst hold path, the chain head behind scan_in[13], at FF after
+# repair on the placement estimate and on the final extraction. It is not a
+# step of the checks: it reads an open item (runs/spare_cells.rst).
+EDEC_SPARE_HOLD_DIR := $(EDEC_SPARE_DIR)/hold_path
+EDEC_SPARE_HOLD_PORT := scan_in[13]
+
+.PHONY: edec-spare-hold-path
+edec-spare-hold-path:
+	mkdir -p $(EDEC_SPARE_HOLD_DIR)
+	HOLD_PORT='$(EDEC_SPARE_HOLD_PORT)' HOLD_STAGE=repair HOLD_DATABASE=$(EDEC_SPARE_DIR)/repair.odb HOLD_SPEF=estimate \
+	  HOLD_OUT=$(EDEC_SPARE_HOLD_DIR) LEVEL_SETTINGS=$(EDEC_SPARE_SETTINGS) \
+	  $(call layout_level,$(EDEC_SPARE_HOLD_DIR)) scripts/hold_path_stages.tcl > $(EDEC_SPARE_HOLD_DIR)/repair.log 2>&1
+	HOLD_PORT='$(EDEC_SPARE_HOLD_PORT)' HOLD_STAGE=final HOLD_DATABASE=$(EDEC_SPARE_DIR)/final.odb HOLD_SPEF=$(EDEC_SPARE_DIR)/final.spef \
+	  HOLD_OUT=$(EDEC_SPARE_HOLD_DIR) LEVEL_SETTINGS=$(EDEC_SPARE_SETTINGS) \
+	  $(call layout_level,$(EDEC_SPARE_HOLD_DIR)) scripts/hold_path_stages.tcl > $(EDEC_SPARE_HOLD_DIR)/final.log 2>&1
+	cat $(EDEC_SPARE_HOLD_DIR)/repair.txt $(EDEC_SPARE_HOLD_DIR)/final.txt

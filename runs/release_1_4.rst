@@ -121,7 +121,10 @@ What stays open
 ---------------
 
 * Hold of +2.6 ps on both new levels, against +9.6 ps on ``edec_1g``. The
-  flow's hold margin was not raised for the base, and no rebuild was tried.
+  path's port net was priced by the placement estimate at 14.1 fF and is
+  6.2 fF routed, so repair left one hold buffer where the routed path is
+  24 ps faster (``runs/spare_cells.rst``). No hold pass on the routed
+  extraction and no rebuild was tried.
 * 82 groups where the plan estimated 57 to 77, because the whole south band
   needs cover.
 * The equivalence checker gave no answer on the ECO's final netlist, and

@@ -70,8 +70,35 @@ the lane channels. Every leg still meets its budget.
 
 Hold is +2.6 ps in sign-off (at TT), against +9.6 ps on ``edec_1g``. The
 flow's worst hold at FF is +1.3 ps on a chain head, ``scan_in[13]`` into
-``u_table.desc_word[125]``, not on a spare. The flow's hold margin was left
-as ``edec_1g`` has it, and a rebuild with more margin was not tried.
+``u_table.desc_word[125]``, not on a spare. The next endpoints have 12.2 ps.
+The flow's hold margin was left as ``edec_1g`` has it, and a rebuild with
+more margin was not tried.
+
+``make edec-spare-hold-path`` reads that path at FF on the repair database
+(placement estimate) and on the final one (extraction), on the build of
+commit 0f75e52, whose final DEF is the release run's. The port net runs 71 um
+from the west edge pin to the one hold buffer, on M4 and M5 along the die
+edge. The estimate prices it at the signal wire's 0.19 fF/um, and extraction
+finds less than half of that beside the edge, where little wire couples to
+it:
+
+======================= ============ ============
+Path at FF              Repair       Final
+======================= ============ ============
+port net load           14.07 fF     6.16 fF
+port transition         35.9 ps      18.7 ps
+hold buffer (HB3xp67)   51.8 ps      33.5 ps
+data path               62.9 ps      39.0 ps
+required after launch   28.7 ps      37.7 ps
+slack                   +34.2 ps     +1.3 ps
+======================= ============ ============
+
+So repair stopped at one buffer on a path that the routed wire makes 24 ps
+faster, and the clock moved 9 ps against it too. ``edec_1g`` had the same
+estimate on its head of this chain, but the repair on global routes added a
+second buffer there. A hold pass on the routed database's extraction would
+catch such a path. Adding cells to the base would change release 1.4, so it
+was not done.
 
 The top row of the north band holds groups where little logic sits, and the
 header group is an extra group rather than one of the band's rows. The
