@@ -91,9 +91,13 @@ $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/repair.odb flow/global_route.tcl $(F
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/global_route.odb flow/detail_route.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	$(LAYOUT) flow/detail_route.tcl 2>&1 | tee $(BUILD_DIR)/detail_route.log
 
+# The stage that fill starts from: route, or hold_route where the level's
+# settings turn on the routed hold pass (flow/edec_rev_b.mk).
+ROUTED_STAGE ?= route
+
 # fill, final files, GDS and views
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb flow/final.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(ROUTED_STAGE).odb flow/final.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	$(LAYOUT) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/final.log
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/merge_gds.py
@@ -223,6 +227,7 @@ include flow/edec_spare.mk
 include eco/metal/bench.mk
 include flow/metal_route.mk
 include flow/edec_metal.mk
+include flow/edec_rev_b.mk
 
 checks: check-floorplan check-floorplan-test equivalence equivalence-placed equivalence-placed-test
 

@@ -10,17 +10,16 @@ proc stop_flow {message} {
 }
 
 proc read_kit {} {
-  global tech_lef cell_lefs macro_lefs slow_libs fast_libs
+  global tech_lef cell_lefs macro_lefs flow_corners
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
   }
-  define_corners slow fast
-  foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-  }
-  foreach lib $fast_libs {
-    read_liberty -corner fast $lib
+  define_corners {*}$flow_corners
+  foreach corner $flow_corners {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -230,7 +229,7 @@ proc write_figures {stage {extra {}}} {
 
   set lines {}
   lappend lines "$stage"
-  foreach corner {slow fast} {
+  foreach corner $::flow_corners {
     foreach clock {core_clk fab_clk} {
       foreach side {max min} label {setup hold} {
         lassign [clock_slack $clock $corner $side] wns tns failing

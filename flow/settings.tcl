@@ -17,6 +17,10 @@ set shift_sdc constraints/edec_shift.sdc
 # that the whole flow uses, empty for the installed kit
 set level_kit_dir ""
 
+# Corners that the layout stages load. The released levels time setup at the
+# slow corner and hold at the fast one.
+set flow_corners {slow fast}
+
 # kit
 if {[info exists ::env(PLATFORM_DIR)]} {
   set platform_dir $::env(PLATFORM_DIR)
@@ -169,6 +173,11 @@ set clock_max_skew 30
 # The tree aims at this slew at the slow corner, which leaves about 40 ps at
 # typical, where the limit of 60 ps applies.
 set clock_max_slew 60
+
+# routed hold pass
+# 1 has hold repaired on the routed extraction after detailed routing, with
+# only the new and split nets routed again, before fill
+set routed_hold_pass 0
 
 # finishing
 # Decoupling cells take every gap that they fit, plain fill the rest.

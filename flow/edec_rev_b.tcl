@@ -1,0 +1,7 @@
+# edec_rev_b, revision B of the 1 GHz base: edec_spare's settings, with hold
+# timed at TT as well and repaired again on the routed extraction
+
+source flow/edec_spare.tcl
+
+set flow_corners {slow typical fast}
+set routed_hold_pass 1
