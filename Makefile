@@ -95,6 +95,36 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/global_route.odb flow/detail_route.tcl $(FL
 # settings turn on the routed hold pass (flow/edec_rev_b.mk).
 ROUTED_STAGE ?= route
 
+# Routed hold pass. Each round times hold on a fresh extraction and, below
+# the goal, repairs it, legalizes the new cells alone, routes only the new and
+# split nets with every other net held, and splices their wires into the
+# round's DEF, which the next round reads. The rounds' limit is a setting; a
+# round past it stops the flow.
+HOLD_ROUTE_DIR = $(BUILD_DIR)/hold_route
+HOLD_ROUTE_MAX_ROUNDS := 9
+HOLD_ROUTE_TECH_LEF := $(shell echo 'source flow/settings.tcl; puts $$tech_lef' | tclsh)
+HOLD_ROUTE_TOP_LAYER := M7
+
+$(BUILD_DIR)/hold_route.odb: $(BUILD_DIR)/route.odb flow/hold_route.tcl flow/metal_route.tcl scripts/def_splice.py \
+  $(FLOW_SCRIPTS) $(SDC_FILES)
+	rm -rf $(HOLD_ROUTE_DIR) $@
+	mkdir -p $(HOLD_ROUTE_DIR)
+	input=$(BUILD_DIR)/route.odb; \
+	for round in $$(seq 1 $(HOLD_ROUTE_MAX_ROUNDS)); do \
+	  dir=$(HOLD_ROUTE_DIR)/round$$round; mkdir -p $$dir; \
+	  HOLD_ROUTE_INPUT=$$input HOLD_ROUTE_ROUND=$$round HOLD_ROUTE_DIR=$$dir \
+	    $(LAYOUT) flow/hold_route.tcl 2>&1 | tee $$dir/hold_route.log; \
+	  if [ -e $@ ]; then break; fi; \
+	  METAL_ROUTE_DEF=$$dir/patched.def METAL_ROUTE_NETS=$$dir/changed_nets.txt METAL_ROUTE_KEPT=$$dir/kept_nets.txt \
+	    METAL_ROUTE_TOP=$(HOLD_ROUTE_TOP_LAYER) METAL_ROUTE_OPTIONS="$(METAL_ROUTE_OPTIONS)" \
+	    $(call layout_level,$$dir) flow/metal_route.tcl 2>&1 | tee $$dir/route.log; \
+	  python3 scripts/def_splice.py --base $$dir/patched.def --patched $$dir/patched.def \
+	    --routed $$dir/metal_routed.def --nets $$dir/changed_nets.txt --kept $$dir/kept_nets.txt \
+	    --lef $(HOLD_ROUTE_TECH_LEF) --top-layer $(HOLD_ROUTE_TOP_LAYER) --out $$dir/spliced.def 2>&1 | tee $$dir/splice.log; \
+	  input=$$dir/spliced.def; \
+	done
+	test -e $@
+
 # fill, final files, GDS and views
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(ROUTED_STAGE).odb flow/final.tcl $(FLOW_SCRIPTS) $(SDC_FILES)

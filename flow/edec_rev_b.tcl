@@ -5,3 +5,7 @@ source flow/edec_spare.tcl
 
 set flow_corners {slow typical fast}
 set routed_hold_pass 1
+
+# The error mask fix adds a term to the configuration enable, and synthesis
+# builds the header decode as a NOR5 behind an inverter and an OR5.
+set spare_header_decode {NOR5* 4}

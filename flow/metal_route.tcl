@@ -11,7 +11,7 @@ foreach file [list $patched_def $nets_file $kept_file] {
   }
 }
 set bottom_layer_name M2
-set top_layer_name M5
+set top_layer_name [expr {[info exists ::env(METAL_ROUTE_TOP)] ? $::env(METAL_ROUTE_TOP) : "M5"}]
 
 proc elapsed {start} {
   return [format "%.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]

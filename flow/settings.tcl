@@ -144,6 +144,9 @@ set spare_ties {tiehi TIEHIx1_ASAP7_75t_L tielo TIELOx1_ASAP7_75t_L}
 # so anchors are planned at the reach less the spread.
 set spare_reach 20.0
 set spare_header_reach 10.0
+# The header decode is the one cell of this kind within this many cells
+# (buffers looked through) of the configuration clock gate's enable.
+set spare_header_decode {NAND5* 2}
 set spare_spread 1.5
 # Most scan links (QN straight into the next SI) start 5 to 20 ps over hold at
 # FF, so each point of hold margin costs hundreds of delay cells. 15 ps covers
@@ -178,6 +181,13 @@ set clock_max_slew 60
 # 1 has hold repaired on the routed extraction after detailed routing, with
 # only the new and split nets routed again, before fill
 set routed_hold_pass 0
+# Hold at TT and FF on the flow's own extraction must reach the goal (ps).
+# The repair aims past it by what the new wires take once routed, keeps the
+# setup margin, and runs at most this many rounds.
+set routed_hold_goal 6.0
+set routed_hold_reroute 5.0
+set routed_hold_setup_margin 10.0
+set routed_hold_rounds 3
 
 # finishing
 # Decoupling cells take every gap that they fit, plain fill the rest.

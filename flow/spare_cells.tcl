@@ -41,8 +41,9 @@ proc centre {inst} {
 
 # header decode
 # The configuration registers (error_mask and the others that take_config
-# loads) share one clock gate. Its enable logic reads the NAND5 that decodes
-# a configuration header at the head, whose output also drives the head pop.
+# loads) share one clock gate. Its enable logic reads the cell that decodes a
+# configuration header at the head (a NAND5 two cells up, and in the fixed
+# RTL's netlist a NOR5 four cells up), whose output also drives the head pop.
 set mask_clocks {}
 foreach inst [$block getInsts] {
   if {[string match u_packet.u_parse.error_mask* [$inst getName]]} {
@@ -75,12 +76,13 @@ proc fanin_cells {net depth} {
   return $found
 }
 
-set decodes [lsort -unique [lmap inst [fanin_cells [[$config_gate findITerm ENA] getNet] 2] {
-  if {![string match NAND5* [[$inst getMaster] getName]]} continue
+lassign $spare_header_decode decode_pattern decode_depth
+set decodes [lsort -unique [lmap inst [fanin_cells [[$config_gate findITerm ENA] getNet] $decode_depth] {
+  if {![string match $decode_pattern [[$inst getMaster] getName]]} continue
   set inst
 }]]
 if {[llength $decodes] != 1} {
-  stop_flow "[llength $decodes] NAND5 cells in the enable logic of [$config_gate getName], expected the header decode alone"
+  stop_flow "[llength $decodes] $decode_pattern cells in the enable logic of [$config_gate getName], expected the header decode alone"
 }
 set header_decode [lindex $decodes 0]
 puts "Header decode [$header_decode getName] ([[$header_decode getMaster] getName]) enables [$config_gate getName]"
