@@ -218,17 +218,32 @@ if {!$is_database} {
   puts "     note: a DEF carries no dont_touch marks, so they were not checked"
 }
 
-# chains: each spare flop beside a scan flop of its own clock leaf, unless
-# it is the leaf's only one
+# chains
+# A spare flop must be beside a scan flop of its own clock leaf wherever the
+# leaf has another one. A spare flop that the tree left alone on its leaf
+# can only be linked across leaves, on both sides, so it is listed with its
+# neighbours and passes.
 if {$chains_file ne ""} {
   set chain_faults {}
   set neighbours {}
   set handle [open $chains_file]
+  set number 0
   while {[gets $handle line] >= 0} {
-    set names [lrange [split [string trim $line]] 1 end]
+    incr number
+    set words [split [string trim $line]]
+    if {[llength $words] < 2 || ![string is integer -strict [lindex $words 0]]} {
+      give_up "$chains_file:$number: cannot read '$line'"
+    }
+    set chain [lindex $words 0]
+    set names [lrange $words 1 end]
     set index 0
     foreach name $names {
-      dict set neighbours $name [list [lindex $names [expr {$index - 1}]] [lindex $names [expr {$index + 1}]]]
+      if {[dict exists $neighbours $name]} {
+        lappend chain_faults "$name is on two chains"
+      }
+      set before [expr {$index == 0 ? "scan_in\[$chain\]" : [lindex $names [expr {$index - 1}]]}]
+      set after [expr {$index == [llength $names] - 1 ? "scan_out\[$chain\]" : [lindex $names [expr {$index + 1}]]}]
+      dict set neighbours $name [list $chain $before $after]
       incr index
     }
   }
@@ -236,8 +251,18 @@ if {$chains_file ne ""} {
   if {[dict size $neighbours] == 0} {
     give_up "$chains_file lists no chain"
   }
+
+  # The list drops the backslashes of escaped names.
+  proc find_flop {name} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      set inst [$::block findInst $name]
+    }
+    return $inst
+  }
+
   set shared 0
-  set alone 0
+  set alone_lines {}
   dict for {label members} $whole {
     set flop [dict get $members flop]
     set name [$flop getName]
@@ -246,31 +271,49 @@ if {$chains_file ne ""} {
       continue
     }
     set leaf [[$flop findITerm CLK] getNet]
-    set scan_flops [lmap iterm [$leaf getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getInst] findITerm SI] eq "NULL"} continue
-      set iterm
-    }]
-    set beside 0
-    foreach other [dict get $neighbours $name] {
-      if {$other eq ""} continue
-      set inst [$block findInst [string map {[ \\[ ] \\]} $other]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst $other]
+    if {$leaf eq "NULL"} {
+      lappend chain_faults "$name/CLK is on no net"
+      continue
+    }
+    set others 0
+    set sinks 0
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr sinks
+      if {[$iterm getInst] ne $flop && [[$iterm getInst] findITerm SI] ne "NULL"} {
+        incr others
       }
-      if {$inst ne "NULL" && [[$inst findITerm CLK] getNet] eq $leaf} {
+    }
+
+    lassign [dict get $neighbours $name] chain before after
+    set beside 0
+    foreach other [list $before $after] {
+      if {[regexp {^scan_(in|out)\[[0-9]+\]$} $other]} continue
+      set inst [find_flop $other]
+      if {$inst eq "NULL"} {
+        lappend chain_faults "$other, beside $name on chain $chain, is not in the database"
+      } elseif {[[$inst findITerm CLK] getNet] eq $leaf} {
         set beside 1
       }
     }
-    if {$beside} {
+    if {$others == 0} {
+      lappend alone_lines [list $name [$leaf getName] $sinks $chain $before $after]
+    } elseif {$beside} {
       incr shared
-    } elseif {[llength $scan_flops] > 1} {
-      lappend chain_faults "$name has no neighbour on [$leaf getName]"
     } else {
-      incr alone
+      lappend chain_faults "$name has no neighbour on [$leaf getName]"
     }
   }
   result spare_flops_on_leaves [expr {[llength $chain_faults] == 0}] \
-    "$shared of [dict size $whole] beside a scan flop of their leaf, $alone the leaf's only scan flop [lrange $chain_faults 0 4]"
+    "$shared of [dict size $whole] beside a scan flop of their leaf, [llength $alone_lines] the leaf's only scan flop [lrange $chain_faults 0 4]"
+  if {[llength $alone_lines] > 0} {
+    puts "     spare flops alone on their clock leaf, linked across leaves"
+    puts [format "       %-16s %-36s %5s %5s  %s" flop leaf sinks chain "before / after"]
+    foreach line [lsort -index 0 $alone_lines] {
+      lassign $line name leaf sinks chain before after
+      puts [format "       %-16s %-36s %5d %5d  %s / %s" $name $leaf $sinks $chain $before $after]
+    }
+  }
 }
 
 # header decode, found from the clock gate of the configuration registers
