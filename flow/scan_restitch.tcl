@@ -122,6 +122,10 @@ proc leaf_groups {flops} {
   return $groups
 }
 
+proc is_spare {flop} {
+  return [string match spare_* [[lindex $flop 0] getName]]
+}
+
 # Groups are taken south to north and poured into the chains in turn. A
 # group that overflows its chain is split by height, so that at most one
 # group a chain boundary is cut.
@@ -136,6 +140,24 @@ proc fill_chains {groups chain_count} {
     set flops [lsort -integer -index 2 [lindex $group 0]]
     while {[llength $flops] > 0} {
       set room [expr {$capacity - $filled}]
+
+      # A cut that would leave a spare flop by itself on a chain trades it
+      # for the next flop of its leaf, so that the spare keeps a neighbour on
+      # its own leaf. A group cut into two single flops cannot be helped.
+      set count [llength $flops]
+      set lone ""
+      if {$room == 1 && $count > 2} {
+        set lone 0
+        set mate 1
+      } elseif {$room == $count - 1 && $count > 2} {
+        set lone $room
+        set mate [expr {$room - 1}]
+      }
+      if {$lone ne "" && [is_spare [lindex $flops $lone]] && ![is_spare [lindex $flops $mate]]} {
+        set flops [lreplace $flops [expr {min($lone, $mate)}] [expr {max($lone, $mate)}] \
+          [lindex $flops [expr {max($lone, $mate)}]] [lindex $flops [expr {min($lone, $mate)}]]]
+      }
+
       set taken [lrange $flops 0 [expr {$room - 1}]]
       set flops [lrange $flops $room end]
       lappend parts $taken
