@@ -73,6 +73,62 @@ chain_lines = open(chains_file).read().splitlines()
 chain_lines = [" ".join(word for word in line.split() if word != flop) for line in chain_lines]
 chain_lines[-1] += f" {flop}"
 write("chains.txt", "\n".join(chain_lines) + "\n")
+write("chain_line.txt", open(chains_file).read() + "spare_g00_flop\n")
+
+# the chains: another spare flop taken from its leaf's run and put on its own
+# chain between two flops of other leaves, where it leaves no other spare
+# without a neighbour on its leaf
+masters = {name.replace("\\", ""): master for name, master in
+           re.findall(r"^\s*- (\S+) (\S+) \+ (?:PLACED|FIXED|FIRM)", text, re.M)}
+nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
+leaf_of = {}
+net = None
+for match in re.finditer(r"^\s*- (\S+)|\( (\S+) CLK \)", nets, re.M):
+    if match.group(1):
+        net = match.group(1)
+    elif masters.get(match.group(2).replace("\\", ""), "").startswith("SDFH"):
+        leaf_of[match.group(2).replace("\\", "")] = net
+leaf_size = {}
+for leaf in leaf_of.values():
+    leaf_size[leaf] = leaf_size.get(leaf, 0) + 1
+spare_flops = [words[4] for words in spares if words[2] == "flop"]
+if not leaf_of or any(name not in leaf_of for name in spare_flops):
+    sys.exit(f"no clock leaf for every spare flop in {def_file}")
+chains = [line.split() for line in open(chains_file).read().splitlines()]
+
+
+def failing(chains):
+    names = []
+    for words in chains:
+        for index, name in enumerate(words[1:], 1):
+            if name in spare_flops and leaf_size[leaf_of[name]] > 1 and not any(
+                    0 < other < len(words) and leaf_of.get(words[other]) == leaf_of[name] for other in (index - 1, index + 1)):
+                names.append(name)
+    return names
+
+
+if failing(chains):
+    sys.exit(f"{chains_file} already fails: {failing(chains)}")
+away = None
+for spare in spare_flops:
+    if spare == flop or leaf_size[leaf_of[spare]] < 2:
+        continue
+    row = next(index for index, words in enumerate(chains) if spare in words)
+    names = [name for name in chains[row][1:] if name != spare]
+    for index in range(1, len(names)):
+        if len({leaf_of[names[index - 1]], leaf_of[names[index]], leaf_of[spare]}) < 3:
+            continue
+        trial = [list(words) for words in chains]
+        trial[row] = [chains[row][0]] + names[:index] + [spare] + names[index:]
+        if failing(trial) == [spare]:
+            away = (spare, trial)
+            break
+    if away:
+        break
+if not away:
+    sys.exit(f"no spare flop of {chains_file} could be moved off its leaf alone")
+write("stitched_away.txt", "\n".join(" ".join(words) for words in away[1]) + "\n")
+write("stitched_away.flop", away[0])
 PY
 [ $? -eq 0 ] || { echo "TEST FAILED: could not write the faulty inputs"; exit 1; }
 
@@ -106,6 +162,9 @@ check far_header 1 "^FAIL header_group" "$work/far_header.def" "$list" "$chains"
 check no_mask 1 "^FAIL error_mask registers below 0 clock gates" "$work/no_mask.def" "$list" "$chains"
 check ties 1 "^FAIL spare_connections" "$work/ties.def" "$list" "$chains"
 check chains 1 "^FAIL spare_flops_on_leaves" "$def" "$list" "$work/chains.txt"
+check chain_line 1 "^FAIL .*cannot read" "$def" "$list" "$work/chain_line.txt"
+away=$(cat "$work/stitched_away.flop")
+check stitched_away 1 "^FAIL spare_flops_on_leaves .*$away has no neighbour on" "$def" "$list" "$work/stitched_away.txt"
 
 [ $status -eq 0 ] && echo "SPARE CHECK TEST PASSED"
 exit $status
