@@ -347,12 +347,18 @@ proc fanin_cells {net depth} {
   }
   return $found
 }
-set decodes [lsort -unique [lmap inst [fanin_cells [[$config_gate findITerm ENA] getNet] 2] {
-  if {![string match NAND5* [[$inst getMaster] getName]]} continue
+# The decode's kind and depth follow the flow's setting where the settings
+# give one. The released netlists have a NAND5 two cells up.
+if {![info exists spare_header_decode]} {
+  set spare_header_decode {NAND5* 2}
+}
+lassign $spare_header_decode decode_pattern decode_depth
+set decodes [lsort -unique [lmap inst [fanin_cells [[$config_gate findITerm ENA] getNet] $decode_depth] {
+  if {![string match $decode_pattern [[$inst getMaster] getName]]} continue
   set inst
 }]]
 if {[llength $decodes] != 1} {
-  give_up "[llength $decodes] NAND5 cells in the enable logic of [$config_gate getName], expected the header decode alone"
+  give_up "[llength $decodes] $decode_pattern cells in the enable logic of [$config_gate getName], expected the header decode alone"
 }
 set header_decode [lindex $decodes 0]
 puts [format "     %-24s %s (%s), enables %s" header_decode [$header_decode getName] \
