@@ -9,18 +9,19 @@ proc stop_flow {message} {
   exit 1
 }
 
-proc read_kit {} {
-  global tech_lef cell_lefs macro_lefs flow_corners
+proc read_kit {{corners {slow fast}}} {
+  global tech_lef cell_lefs macro_lefs
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
   }
-  define_corners {*}$flow_corners
-  foreach corner $flow_corners {
+  define_corners {*}$corners
+  foreach corner $corners {
     foreach lib [set ::${corner}_libs] {
       read_liberty -corner $corner $lib
     }
   }
+  set ::loaded_corners $corners
 }
 
 # A constraint that names nothing must stop the flow, so warnings that the
@@ -229,7 +230,7 @@ proc write_figures {stage {extra {}}} {
 
   set lines {}
   lappend lines "$stage"
-  foreach corner $::flow_corners {
+  foreach corner $::loaded_corners {
     foreach clock {core_clk fab_clk} {
       foreach side {max min} label {setup hold} {
         lassign [clock_slack $clock $corner $side] wns tns failing

@@ -3,6 +3,9 @@
 
 source flow/edec_spare.tcl
 
+# Repair and routing time hold at TT as well as FF. The clock trees keep the
+# two corners, because with the typical corner loaded the tree builder made
+# core_clk 34 ps longer and left the scan enable's bound 41 ps short.
 set flow_corners {slow typical fast}
 set routed_hold_pass 1
 

@@ -9,10 +9,14 @@ if {![file exists $input]} {
   stop_flow "$input is missing"
 }
 file mkdir $round_dir
+# The stop's test runs a routed layout with no round left.
+if {[info exists ::env(HOLD_ROUTE_ROUNDS)]} {
+  set routed_hold_rounds $::env(HOLD_ROUTE_ROUNDS)
+}
 
 # The first round reads the routed database, later ones the spliced DEF of
 # the round before.
-read_kit
+read_kit $flow_corners
 if {[file extension $input] eq ".odb"} {
   read_db $input
 } else {

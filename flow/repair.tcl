@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 
-read_kit
+read_kit $flow_corners
 read_db [file join $build_dir restitch.odb]
 set_layer_settings
 

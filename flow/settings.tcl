@@ -17,8 +17,9 @@ set shift_sdc constraints/edec_shift.sdc
 # that the whole flow uses, empty for the installed kit
 set level_kit_dir ""
 
-# Corners that the layout stages load. The released levels time setup at the
-# slow corner and hold at the fast one.
+# Corners that repair, routing and fill load. The released levels time setup
+# at the slow corner and hold at the fast one. Placement and the clock trees
+# always take these two.
 set flow_corners {slow fast}
 
 # kit
