@@ -228,6 +228,7 @@ include eco/metal/bench.mk
 include flow/metal_route.mk
 include flow/edec_metal.mk
 include flow/edec_rev_b.mk
+include flow/handoff.mk
 
 checks: check-floorplan check-floorplan-test equivalence equivalence-placed equivalence-placed-test
 

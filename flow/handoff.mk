@@ -1,0 +1,48 @@
+# Clock and memory budget tables of a handed database, for the integration
+# notes. HANDOFF_BUILD is the level's folder (final.odb, views/),
+# HANDOFF_SETTINGS its settings file (empty for the 900 MHz levels) and
+# HANDOFF_SIGNOFF the folder of its sign-off run, whose SS extraction the
+# memory budget reads. The targets have no prerequisites so that they never
+# start the flow, and the scripts stop on a missing input. For example:
+#
+#   make handoff-tables HANDOFF_BUILD=build/edec_rev_b HANDOFF_SETTINGS=flow/edec_rev_b.tcl \
+#     HANDOFF_SIGNOFF=build/signoff/edec_rev_b
+#   make integration-budgets HANDOFF_LEVELS="edec_eco2 edec_metal edec_rev_b"
+
+HANDOFF_BUILD ?=
+HANDOFF_SETTINGS ?=
+HANDOFF_SIGNOFF ?= build/signoff/$(notdir $(HANDOFF_BUILD))
+HANDOFF_DIR ?= build/handoff
+HANDOFF_OUT = $(HANDOFF_DIR)/$(notdir $(HANDOFF_BUILD))
+HANDOFF_LEVELS ?= edec_eco2 edec_metal
+
+# The ECO levels keep the installed kit in their settings, and their timing
+# takes the updated kit's Liberty as their views do. The 1 GHz levels load
+# it through their settings already, where the copy changes nothing.
+HANDOFF_KIT ?= $(KIT_UPDATE_DIR)
+
+handoff_layout = LEVEL_SETTINGS=$(HANDOFF_SETTINGS) $(call layout_level,$(HANDOFF_BUILD))
+
+.PHONY: handoff-tables handoff-clocks handoff-memory integration-budgets
+handoff-tables: handoff-clocks handoff-memory
+
+handoff-clocks handoff-memory: LAYOUT_THREADS := 4
+
+handoff-clocks:
+	test -n "$(HANDOFF_BUILD)" || { echo "ERROR: HANDOFF_BUILD names no level folder"; exit 1; }
+	mkdir -p $(HANDOFF_OUT)
+	{ status=0; for corner in $(CORNERS); do \
+	    CLOCK_CORNER=$$corner CLOCK_KIT=$(HANDOFF_KIT) $(handoff_layout) scripts/clock_report.tcl || status=1; \
+	  done; exit $$status; } 2>&1 | tee $(HANDOFF_OUT)/clock_report.log
+
+handoff-memory:
+	test -n "$(HANDOFF_BUILD)" || { echo "ERROR: HANDOFF_BUILD names no level folder"; exit 1; }
+	mkdir -p $(HANDOFF_OUT)
+	BUDGET_DATABASE=$(HANDOFF_BUILD)/final.odb BUDGET_SPEF=$(HANDOFF_SIGNOFF)/parasitics/SS.spef \
+	  BUDGET_KIT=$(HANDOFF_KIT) BUDGET_OUT=$(HANDOFF_OUT)/memory_budget.txt \
+	  $(handoff_layout) scripts/memory_budget.tcl 2>&1 | tee $(HANDOFF_OUT)/memory_budget.log
+
+# The generated tables, from the reports of every level in HANDOFF_LEVELS
+integration-budgets:
+	python3 scripts/handoff_tables.py --reports $(HANDOFF_DIR) --levels $(HANDOFF_LEVELS) \
+	  --out doc/integration_budgets.rst
