@@ -42,6 +42,31 @@ handoff-memory:
 	  BUDGET_KIT=$(HANDOFF_KIT) BUDGET_OUT=$(HANDOFF_OUT)/memory_budget.txt \
 	  $(handoff_layout) scripts/memory_budget.tcl 2>&1 | tee $(HANDOFF_OUT)/memory_budget.log
 
+# The memory budget must stop on a SPEF cut short, on a SPEF that is not
+# there and on a memory kind that the database lacks.
+HANDOFF_TEST = $(HANDOFF_OUT)/memory_budget_test
+
+.PHONY: handoff-memory-test
+handoff-memory-test: LAYOUT_THREADS := 4
+handoff-memory-test:
+	mkdir -p $(HANDOFF_TEST)
+	head -c 20000000 $(HANDOFF_SIGNOFF)/parasitics/SS.spef > $(HANDOFF_TEST)/cut.spef
+	{ $(if $(HANDOFF_SETTINGS),echo 'source $(HANDOFF_SETTINGS)';) echo 'lappend macro_masters fakeram_none'; } \
+	  > $(HANDOFF_TEST)/extra_kind.tcl
+	for case in cut missing kind; do \
+	  spef=$(HANDOFF_SIGNOFF)/parasitics/SS.spef; settings=$(HANDOFF_SETTINGS); \
+	  if [ $$case = cut ]; then spef=$(HANDOFF_TEST)/cut.spef; fi; \
+	  if [ $$case = missing ]; then spef=$(HANDOFF_TEST)/none.spef; fi; \
+	  if [ $$case = kind ]; then settings=$(HANDOFF_TEST)/extra_kind.tcl; fi; \
+	  if BUDGET_DATABASE=$(HANDOFF_BUILD)/final.odb BUDGET_SPEF=$$spef BUDGET_KIT=$(HANDOFF_KIT) \
+	      BUDGET_OUT=$(HANDOFF_TEST)/$$case.txt LEVEL_SETTINGS=$$settings $(call layout_level,$(HANDOFF_BUILD)) \
+	      scripts/memory_budget.tcl > $(HANDOFF_TEST)/$$case.log 2>&1; then \
+	    echo "TEST FAILED: the memory budget passed with the $$case input"; exit 1; fi; \
+	  grep -m1 "^ERROR" $(HANDOFF_TEST)/$$case.log || { echo "TEST FAILED: $$case stopped without an error line"; exit 1; }; \
+	done
+	rm -f $(HANDOFF_TEST)/cut.spef
+	echo "MEMORY BUDGET TEST PASSED"
+
 # The generated tables, from the reports of every level in HANDOFF_LEVELS
 integration-budgets:
 	python3 scripts/handoff_tables.py --reports $(HANDOFF_DIR) --levels $(HANDOFF_LEVELS) \
