@@ -125,9 +125,10 @@ What the chip changes to take the faster grade:
   the token streams, 560 ps on the bitstream), so a token port leaves 575 ps
   inside the block instead of 686 ps;
 * the core clock at 1 GHz at the block's ``core_clk`` pin, with the top's tree
-  balanced to the insertion delays of the grade's views (`Clocks and port
-  budgets`_ gives those of ``edec_eco2``; the grade's are in
-  ``runs/release_1_3.rst``);
+  balanced to the insertion delays of the grade's views (the table under
+  `Clocks and port budgets`_ is the baseline's, and each handed database has
+  its own in the `clock and memory tables of the handed databases
+  <integration_budgets.rst>`__);
 * power and IR drop: 134.4 mW for the workload at TT and 1 GHz, against
   126.99 mW on ``edec_eco2``, and a static drop of 1.49% on VDD and 1.81%
   on VSS with the same bumps and feed points (estimates, like every SRAM
@@ -326,9 +327,17 @@ output unit, and the core clock's registers spread over about 60 ps (the
 table below). No port arc passes through a memory, and the port registers
 stay within the limit above, so the chip sees neither.
 
-The clock report was not run on the ECO database. Its Liberty views carry the
-insertion delay at the updated RC as clock tree paths of ``core_clk`` and
-``fab_clk``.
+That table is the baseline's, ``edec``. Each handed database has trees of its
+own, and the clock report has been run on each of them with its own view
+SPEF and the updated kit's Liberty. On ``edec_eco2`` the ``core_clk``
+registers arrive on average at 266.0, 200.4 and 164.1 ps at SS, TT and FF,
+against 261.4, 197.0 and 161.4 ps on ``edec``, and on ``edec_metal`` at
+270.1, 201.9 and 164.4 ps. The `clock and memory tables of the handed
+databases <integration_budgets.rst>`__ give each database's insertion delay
+and skew at every corner, with the range at its memories, and are written
+from the databases by ``make handoff-tables`` and ``make
+integration-budgets``. Each database's Liberty views carry the same
+insertion delay as clock tree paths of ``core_clk`` and ``fab_clk``.
 
 Power and IR drop
 -----------------
@@ -352,6 +361,18 @@ figures are therefore estimates:
 * every timing path that starts or ends at a memory, inside the block. No port
   arc passes through a memory.
 
+The memory budget in the `clock and memory tables of the handed databases
+<integration_budgets.rst>`__ shows how far a real SS memory may stray from the
+typical view on each database. On ``edec_eco2`` every memory's read data still
+meets a clock-to-output of 342.3 ps at SS and every input a setup of 155.2 ps,
+so the memories can be about 40% slower than timed, and with the memories
+scaled like the cells its worst memory path keeps +30.4 ps. On ``edec_metal``
+the symbol and history memories' read data leave 57.1 ps, which is the block's
+worst path, and with the memories scaled by the cells' SS-to-TT ratio of 1.41
+in place of the 10% derate that path misses by 10.9 ps. A chip that takes
+``edec_metal`` should therefore check its SS timing again once the memories
+have a real SS view.
+
 The IR analysis is judged at TT (0.7 V). It feeds each rail from bumps on a
 50 um pitch, in the block's coordinates VDD at (25 + 50 i, 25 + 50 j) um and
 VSS at (50 + 50 i, 25 + 50 j) um, as the plan's Power grid section places
@@ -367,20 +388,25 @@ A copy placed so that the chip's bumps fall elsewhere on its straps needs the
 analysis again with those feed points.
 
 The specification allows 3% static drop per rail, 21.0 mV at 0.7 V, for the
-whole path from the bump to the cells (``ir_drop_pct`` in
-``signoff/edec.limits.toml``). What the block takes of it leaves the rest for
-the chip's grid, bumps and package:
+whole path from the bump to the cells (``ir_drop_pct`` in the sign-off
+limits). That 3% is the block's own budget, as the chip's hand-off sheet
+gives it. The block is flat, with no budget split among its units, so the
+drop of the whole block from its M9 straps down to the cells is what it takes
+of the 3%, and the rest is left for what the analysis leaves out: the bumps,
+the package and the chip's metal above the straps. For the handed databases,
+from release 1.4's sign-off runs:
 
-====== ========================= ========================= =============================
-Rail   Block, edec               Block, edec_eco           Left for the chip (from edec)
-====== ========================= ========================= =============================
-VDD    1.70%, 11.9 mV            1.71%, 12.0 mV            1.30%, 9.1 mV
-VSS    1.84%, 12.8 mV            1.85%, 12.9 mV            1.16%, 8.2 mV
-====== ========================= ========================= =============================
+====== ============== ============== ============== ==============
+Rail   ``edec_eco2``  Left for the   ``edec_metal`` Left for the
+       block          chip           block          chip
+====== ============== ============== ============== ==============
+VDD    1.71%, 12.0 mV 1.29%, 9.0 mV  1.49%, 10.5 mV 1.51%, 10.5 mV
+VSS    1.85%, 12.9 mV 1.15%, 8.1 mV  1.82%, 12.7 mV 1.18%, 8.3 mV
+====== ============== ============== ============== ==============
 
-The drops are those of the recorded sign-off runs ``signoff run
-signoff/edec.toml`` and ``signoff run signoff/edec_eco.toml`` on the release
-1.1 layout. Both rails' worst drop is at lane 0's memory clock buffers
+The baseline ``edec`` and the kit update's ECO dropped 1.70% and 1.71% on
+VDD and 1.84% and 1.85% on VSS in the recorded sign-off runs on the release
+1.1 layout. Both rails' worst drop there is at lane 0's memory clock buffers
 (``clkbuf_u_lane0_u_sym`` on VDD, ``clkbuf_u_lane0_u_hist0`` on VSS), which
 stand together beside that lane's clock gate. The same runs give 126.8 mW for
 the baseline and 127.0 mW for the ECO at TT in the workload run (the
