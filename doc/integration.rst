@@ -370,7 +370,7 @@ scaled like the cells its worst memory path keeps +30.4 ps. On ``edec_metal``
 the symbol and history memories' read data leave 57.1 ps, which is the block's
 worst path, and with the memories scaled by the cells' SS-to-TT ratio of 1.41
 in place of the 10% derate that path misses by 10.9 ps. A chip that takes
-``edec_metal`` should therefore check its SS timing again once the memories
+``edec_metal`` should have its memory paths timed again once the memories
 have a real SS view.
 
 The IR analysis is judged at TT (0.7 V). It feeds each rail from bumps on a

@@ -8,6 +8,9 @@
 #   make handoff-tables HANDOFF_BUILD=build/edec_rev_b HANDOFF_SETTINGS=flow/edec_rev_b.tcl \
 #     HANDOFF_SIGNOFF=build/signoff/edec_rev_b
 #   make integration-budgets HANDOFF_LEVELS="edec_eco2 edec_metal edec_rev_b"
+#
+# make handoff-all HANDOFF_LEVELS="edec_eco2 edec_metal edec_rev_b" does both
+# for every level of a release run.
 
 HANDOFF_BUILD ?=
 HANDOFF_SETTINGS ?=
@@ -71,3 +74,17 @@ handoff-memory-test:
 integration-budgets:
 	python3 scripts/handoff_tables.py --reports $(HANDOFF_DIR) --levels $(HANDOFF_LEVELS) \
 	  --out doc/integration_budgets.rst
+
+# Every level in HANDOFF_LEVELS from one run's folders (build/ or a kept
+# release run), then the document, which must come out as committed.
+HANDOFF_ROOT ?= build
+HANDOFF_SETTINGS_edec_eco2 :=
+HANDOFF_SETTINGS_edec_metal := $(EDEC_METAL_SETTINGS)
+HANDOFF_SETTINGS_edec_rev_b := $(EDEC_REV_B_SETTINGS)
+
+.PHONY: handoff-all
+handoff-all:
+	$(foreach level,$(HANDOFF_LEVELS),$(MAKE) handoff-tables HANDOFF_BUILD=$(HANDOFF_ROOT)/$(level) \
+	  HANDOFF_SETTINGS=$(HANDOFF_SETTINGS_$(level)) HANDOFF_SIGNOFF=$(HANDOFF_ROOT)/signoff/$(level) &&) true
+	$(MAKE) integration-budgets
+	git diff --exit-code doc/integration_budgets.rst
