@@ -109,6 +109,16 @@ proc worst_paths {corner count args} {
     -endpoint_path_count 1 -sort_by_slack {*}$args]
 }
 
+proc memory_inputs {cells} {
+  set inputs {}
+  foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+    if {[get_property $pin name] ne "clk"} {
+      lappend inputs $pin
+    }
+  }
+  return $inputs
+}
+
 proc path_text {path} {
   return "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
 }
@@ -169,12 +179,7 @@ set ratio_sums {0.0 0.0}
 set ratio_count 0
 foreach kind $macro_masters {
   set cells [get_cells [dict get $kinds $kind]]
-  set inputs {}
-  foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
-    if {[get_property $pin name] ne "clk"} {
-      lappend inputs $pin
-    }
-  }
+  set inputs [memory_inputs $cells]
 
   set outgoing [worst_paths slow $ratio_paths -from $cells]
   set incoming [worst_paths slow $ratio_paths -to $inputs]
@@ -227,12 +232,7 @@ set_timing_derate -early $ratio -cell_check $memory_cells
 
 foreach kind $macro_masters {
   set cells [get_cells [dict get $kinds $kind]]
-  set inputs {}
-  foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
-    if {[get_property $pin name] ne "clk"} {
-      lappend inputs $pin
-    }
-  }
+  set inputs [memory_inputs $cells]
   set out_path [lindex [worst_paths slow 1 -from $cells] 0]
   set in_path [lindex [worst_paths slow 1 -to $inputs] 0]
   set launch [get_pins [get_full_name [get_property [get_property $out_path startpoint] instance]]/clk]
