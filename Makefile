@@ -259,6 +259,7 @@ include flow/metal_route.mk
 include flow/edec_metal.mk
 include flow/edec_rev_b.mk
 include flow/edec_rev_b_spares.mk
+include flow/handoff.mk
 
 checks: check-floorplan check-floorplan-test equivalence equivalence-placed equivalence-placed-test
 
