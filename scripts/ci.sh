@@ -56,4 +56,10 @@ make metal-sources
 signoff run signoff/edec_metal.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_metal_bench
 make metal-mask-released-sim
 
+# release 1.5: revision B of the base through detailed placement, its
+# floorplan check with the keep-out halo, its spare groups' reach on the
+# placed design and the constraints on it
+make edec-rev-b-place edec-rev-b-check-floorplan edec-rev-b-spare-reach-placed
+signoff run signoff/edec_rev_b.toml --early build/edec_rev_b/place.def -j "$jobs"
+
 echo "CI PASSED"
