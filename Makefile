@@ -82,7 +82,7 @@ $(BUILD_DIR)/restitch.odb: $(BUILD_DIR)/clock_tree.odb flow/scan_restitch.tcl fl
 
 $(BUILD_DIR)/restitch_chains.txt: $(BUILD_DIR)/restitch.odb
 
-$(BUILD_DIR)/repair.odb: $(BUILD_DIR)/restitch.odb flow/repair.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(BUILD_DIR)/repair.odb: $(BUILD_DIR)/restitch.odb flow/repair.tcl flow/port_nets.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	$(LAYOUT) flow/repair.tcl 2>&1 | tee $(BUILD_DIR)/repair.log
 
 $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/repair.odb flow/global_route.tcl $(FLOW_SCRIPTS) $(SDC_FILES)

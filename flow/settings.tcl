@@ -149,6 +149,13 @@ set spare_spread 1.5
 # FF, so each point of hold margin costs hundreds of delay cells. 15 ps covers
 # the 4 ps that routing takes and leaves 9 ps at sign-off for a top's timing.
 set hold_margin 15
+# 1 has the placement estimate price the port nets at port_net_rc (kohm/um and
+# fF/um), in place of the signal wire's values
+set port_net_estimate 0
+# Port nets run at the die edge with little wire beside them. On release 1.4's
+# edec_spare, extraction found 0.116 fF/um on them against 0.19 fF/um on the
+# other nets, and most of their length is on M4 to M6.
+set port_net_rc {0.0198 0.116}
 
 # clock trees
 set clock_wire_layer M5
