@@ -31,6 +31,13 @@ gave DR-15 and DR-16, and one of the release 1.4 plan against the released
 flow and its records. The testbench runs are again the ``cut`` run's cases of
 the release 1.4 sources (``make metal-mask-cases``).
 
+Release 1.5 (revision B of the 1 GHz base, level ``edec_rev_b``) brought
+DR-21 to DR-28. A reading of the two handed databases as chip integration
+reads them (flow, constraints, sign-off configurations, integration notes and
+run records, with no run) gave DR-21 to DR-25, and a reading of the release
+1.5 plan against the released flow and its records gave DR-26 to DR-28. They
+are covered by the level's flow, its checks and its sign-off run.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -378,3 +385,90 @@ the release 1.4 sources (``make metal-mask-cases``).
      - the reach check on the placed and final layout (``make
        edec-spare-checks``), with every logic cell's distance to its nearest
        whole group
+   * - DR-21
+     - ``edec_metal``'s sign-off hold of +2.6 ps at TT rests on a placement
+       estimate. Repair priced the 71 um port net of ``scan_in[13]`` along
+       the die edge at 14.1 fF (6.2 fF extracted), and the flow timed no TT
+       corner and held no bar on its routed hold, while the plan keeps 4 to
+       6 ps for the chip's flat timing.
+     - high
+     - ``edec_rev_b`` times hold at TT and FF after routing, repairs it on
+       the extraction with an incremental route, and estimates the port nets
+       at the extracted capacitance per um. Its limits hold sign-off hold at
+       +6 ps. ``edec_metal`` keeps its +2.6 ps as a listed item.
+     - sign-off's hold goal on ``edec_rev_b``; the routed pass's report at
+       TT and FF (``build/edec_rev_b/hold_route/``); the port nets' estimate
+       against extraction (``runs/hold_margin_rev_b.rst``)
+   * - DR-22
+     - The memories have a typical view only, derated by 10% on delay, while
+       the kit's cells take about 1.33 times as long at SS as at TT on the
+       clock trees, so a real SS memory could be slower than timed.
+     - medium
+     - The 10% derate, sign-off's bar, is kept. The integration notes give,
+       per handed database, the SS clock-to-output and setup that each
+       memory kind may take, and the slack with the memory arcs scaled by the
+       standard cells' SS-to-TT ratio on the same paths, as estimates.
+     - ``make handoff-all`` (``doc/integration_budgets.rst``), regenerated
+       by every release run and compared with the committed file
+   * - DR-23
+     - The block takes the whole 3% of IR drop per rail, and the notes hand
+       the chip what is left.
+     - low
+     - None. The block is flat and the specification's 3% per rail is its
+       own budget. The notes say what each database leaves.
+     - none
+   * - DR-24
+     - The rows end exactly at the keep-out and the grid keeps shapes that
+       touch its edge, so the block's M2 supply rail runs along it. The
+       router's check of the whole layout lists that marker on
+       ``edec_spare`` and ``edec_metal``, and the notes invite the monitor's
+       M1 to M4 wiring up to that edge.
+     - medium
+     - ``edec_rev_b`` keeps every M1 to M4 shape a halo, derived from the
+       kit's largest spacing rule on those layers, back from the keep-out's
+       west and south edges. The README and notes list the marker on the
+       released levels and give the spacing to keep there.
+     - the floorplan check's halo item and its failing case on rows that
+       reach the edge (``make check-floorplan-test``); the router's check of
+       ``edec_rev_b``'s whole layout (``make edec-rev-b-drc``)
+   * - DR-25
+     - The notes call the baseline's clock figures ``edec_eco2``'s, say the
+       clock report was not run on the ECO database, and give none for
+       ``edec_metal``, whose trees were built again.
+     - medium
+     - The clock report runs on every handed database at SS, TT and FF, and
+       each gets its own table.
+     - ``make handoff-all`` (``doc/integration_budgets.rst``)
+   * - DR-26
+     - The plan asked for at most 1,100 delay cells on scan links by a leaf
+       order that the flow already has (751 of 12,586 links cross leaves).
+       The count is set by the placement hold margin.
+     - high
+     - No count target. Placement repair works to a margin chosen from the
+       clock-tree database's hold histogram and the measured routing loss,
+       and the routed pass adds cells only where routing took more.
+     - the margin, the histogram and the delay cells by kind before and
+       after (``runs/hold_margin_rev_b.rst``, ``runs/release_1_5.rst``),
+       with sign-off's hold goal met
+   * - DR-27
+     - The flow already read hold on the routed extraction and let +1.3 ps
+       at FF through. A delay cell on a long net splits it into pieces that
+       have no extraction until they are routed.
+     - medium
+     - The pass stops the flow below +6 ps at TT or FF on its own extraction
+       taken after the reroute, repairs to the goal and the reroute's
+       allowance, routes only the new and split nets with every other net
+       held, writes the database before each extraction, and runs at most
+       three rounds.
+     - the pass's stop on ``edec_spare``'s routed layout (``make
+       hold-route-stop-test``); its rounds in ``runs/release_1_5.rst``
+   * - DR-28
+     - 4 of ``edec_spare``'s 82 spare flops are the only scan flop on their
+       clock leaf, so "beside a flop of their own leaf" cannot hold for them.
+     - low
+     - The rule is stated as built (beside a scan flop of the same leaf
+       where the leaf has one), and the spare check lists every spare flop
+       that is alone on its leaf.
+     - the spare check's list (``make edec-rev-b-spare-reach``) and its
+       failing case of a spare flop stitched away from its leaf
+       (``runs/spare_leaf.rst``)
