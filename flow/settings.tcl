@@ -90,6 +90,9 @@ set keepout_width_share 0.2
 set keepout_height_share 0.25
 set keepout_min_clearance 2.5
 set keepout_layers {M1 M2 M3 M4}
+# Spacing (um) that the block's M1 to M4 keep from the keep-out's west and
+# south edges, rounded out to whole sites and rows, 0 for none
+set keepout_halo 0
 
 # scan swap
 set scan_flop_map {
