@@ -81,16 +81,27 @@ foreach layer_name $keepout_layers {
   odb::dbObstruction_create $block $layer {*}[lmap value $keepout { dbu $value }]
 }
 
-# Rows that reach into the keep-out end at its west edge. So does the row
-# just below it, whose upper rail would otherwise run along the keep-out's edge.
+# halo, rounded out to whole sites west and whole rows south
+set rows_end_x $keepout_x
+set rows_end_y $keepout_y
+if {$keepout_halo > 0} {
+  set halo_west [expr {ceil($keepout_halo / $site_width - 1e-6) * $site_width}]
+  set halo_south [expr {ceil($keepout_halo / $row_height - 1e-6) * $row_height}]
+  set rows_end_x [expr {$keepout_x - $halo_west}]
+  set rows_end_y [expr {$keepout_y - $halo_south}]
+  puts [format "  keep-out halo %.3f um west, %.3f um south (spacing %.3f um)" $halo_west $halo_south $keepout_halo]
+}
+
+# Rows that reach into the keep-out or its halo end at the halo's west edge.
+# So does the row just below, whose upper rail would otherwise run along it.
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[micron [$box yMax]] < $keepout_y - 0.5 * $row_height || [micron [$box xMax]] <= $keepout_x} continue
+  if {[micron [$box yMax]] < $rows_end_y - 0.5 * $row_height || [micron [$box xMax]] <= $rows_end_x} continue
   set name [$row getName]
   set origin [$row getOrigin]
   set orient [$row getOrient]
   set spacing [$row getSpacing]
-  set sites [expr {([dbu $keepout_x] - [lindex $origin 0]) / $spacing}]
+  set sites [expr {([dbu $rows_end_x] - [lindex $origin 0]) / $spacing}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
 }
