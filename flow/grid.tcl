@@ -94,6 +94,53 @@ foreach net_name {VDD VSS} {
 }
 puts "grid shapes removed or cut at the keep-out: $removed"
 
+# halo: rails cut at its edge, vias that reach M4 or below removed
+if {$keepout_halo > 0} {
+  set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+  set site_width [micron [$site getWidth]]
+  set row_height [micron [$site getHeight]]
+  set halo_xmin [expr {$keepout_xmin - [dbu [expr {ceil($keepout_halo / $site_width - 1e-6) * $site_width}]]}]
+  set halo_ymin [expr {$keepout_ymin - [dbu [expr {ceil($keepout_halo / $row_height - 1e-6) * $row_height}]]}]
+  set top_level [[[ord::get_db_tech] findLayer [lindex $keepout_layers end]] getRoutingLevel]
+  set cut 0
+  foreach net_name {VDD VSS} {
+    foreach wire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      foreach box [$wire getWires] {
+        if {![overlaps $box $halo_xmin $halo_ymin $keepout_xmax $keepout_ymax]} continue
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          if {[[$via getBottomLayer] getRoutingLevel] <= $top_level} {
+            odb::dbSBox_destroy $box
+            incr cut
+          }
+          continue
+        }
+        set tech_layer [$box getTechLayer]
+        if {[$tech_layer getName] ni $keepout_layers} continue
+        set xmin [$box xMin]
+        set ymin [$box yMin]
+        set xmax [$box xMax]
+        set ymax [$box yMax]
+        set type [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        incr cut
+        if {$xmax - $xmin >= $ymax - $ymin} {
+          if {$xmin < $halo_xmin} {
+            odb::dbSBox_create $wire $tech_layer $xmin $ymin $halo_xmin $ymax $type
+          }
+        } elseif {$ymin < $halo_ymin} {
+          odb::dbSBox_create $wire $tech_layer $xmin $ymin $xmax $halo_ymin $type
+        }
+      }
+    }
+  }
+  puts [format "grid shapes cut or removed in the keep-out's halo (%.3f um west, %.3f um south): %d" \
+    [micron [expr {$keepout_xmin - $halo_xmin}]] [micron [expr {$keepout_ymin - $halo_ymin}]] $cut]
+}
+
 connect_supplies
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name
