@@ -198,6 +198,80 @@ foreach layer_name $keepout_free_layers {
 }
 result keepout_routing_blockage [expr {$blocked eq $keepout_free_layers}] "blocked on $blocked (target $keepout_free_layers)"
 
+# keep-out halo, around the floorplan's own placement blockage
+if {$keepout_halo > 0} {
+  set blockages [$block getBlockages]
+  set site NULL
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $site_name]
+    if {$site ne "NULL"} break
+  }
+  if {[llength $blockages] != 1 || $site eq "NULL"} {
+    result keepout_halo 0 "[llength $blockages] placement blockages (expected 1), site $site_name [expr {$site eq {NULL} ? {missing} : {found}}]"
+  } else {
+    set box [[lindex $blockages 0] getBBox]
+    set halo_west [expr {round(ceil($keepout_halo / [um [$site getWidth]] - 1e-6) * [$site getWidth])}]
+    set halo_south [expr {round(ceil($keepout_halo / [um [$site getHeight]] - 1e-6) * [$site getHeight])}]
+    set west_strip [list [expr {[$box xMin] - $halo_west}] [$box yMin] [$box xMin] [$box yMax]]
+    set south_strip [list [expr {[$box xMin] - $halo_west}] [expr {[$box yMin] - $halo_south}] [$box xMax] [$box yMin]]
+    proc in_halo {shape} {
+      return [expr {[overlap $shape {*}$::west_strip] || [overlap $shape {*}$::south_strip]}]
+    }
+    set top_level [routing_level [lindex $keepout_free_layers end]]
+    set near {}
+    set kinds {}
+    set rows 0
+    foreach row [$block getRows] {
+      incr rows
+      if {[in_halo [$row getBBox]]} {
+        lappend near "row [$row getName]"
+        dict incr kinds rows
+      }
+    }
+    set instances 0
+    foreach inst [$block getInsts] {
+      incr instances
+      if {[in_halo [$inst getBBox]]} {
+        lappend near "instance [$inst getName]"
+        dict incr kinds instances
+      }
+    }
+    set grid_shapes 0
+    foreach net [$block getNets] {
+      foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getBlockVia]
+            }
+            if {[[$via getBottomLayer] getRoutingLevel] > $top_level} continue
+            set what "grid via [$via getName] of [$net getName]"
+          } else {
+            set layer [[$shape getTechLayer] getName]
+            if {$layer ni $keepout_free_layers} continue
+            set what "$layer grid wire of [$net getName]"
+          }
+          incr grid_shapes
+          if {[in_halo $shape]} {
+            lappend near [format "%s at %.3f %.3f" $what [um [$shape xMin]] [um [$shape yMin]]]
+            dict incr kinds "grid shapes"
+          }
+        }
+      }
+    }
+    if {$rows == 0 || $instances == 0 || $grid_shapes == 0} {
+      lappend near "nothing to check ($rows rows, $instances instances, $grid_shapes grid shapes)"
+    }
+    result keepout_halo [expr {[llength $near] == 0}] [format \
+      "%.3f um west, %.3f um south (spacing %.3f um); %d rows, %d instances, %d M1-M4 grid shapes checked, %d within (%s) %s" \
+      [um $halo_west] [um $halo_south] $keepout_halo $rows $instances $grid_shapes [llength $near] \
+      [join [lmap {kind count} $kinds { string cat "$count $kind" }] {, }] [lrange $near 0 9]]
+  }
+} else {
+  puts [format "     %-28s %s" keepout_halo "not checked, no halo set"]
+}
+
 set clearance 1e9
 foreach inst $macros {
   set box [$inst getBBox]
