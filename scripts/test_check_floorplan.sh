@@ -37,8 +37,31 @@ strayed, count = re.subn(r"(- u_lane1\.\S+ \w+ (?:\+ SOURCE \w+ )?\+ PLACED \( )
                          text)
 assert count > 1000, "too few placed cells of lane 1"
 open(f"{work}/cells_out_of_region.def", "w").write(strayed)
+
+# rows beside the keep-out run up to its west edge, as before the halo
+blockage = re.search(r"- PLACEMENT RECT \( (\d+) (\d+) \)", text)
+assert blockage, "no keep-out blockage found"
+edge = int(blockage.group(1))
+def to_edge(match):
+    x, count, step = int(match.group(2)), int(match.group(4)), int(match.group(5))
+    if edge - 1000 <= x + count * step < edge:
+        count = (edge - x) // step
+    return f"{match.group(1)}{count} BY 1 STEP {step}"
+extended = re.sub(r"(ROW \S+ \S+ (\d+) (\d+) \w+ DO )(\d+) BY 1 STEP (\d+)", to_edge, text)
+reaching = sum(1 for match in re.finditer(r"ROW \S+ \S+ (\d+) \d+ \w+ DO (\d+) BY 1 STEP (\d+)", extended)
+               if int(match.group(1)) + int(match.group(2)) * int(match.group(3)) == edge)
+assert reaching > 0, "no row reaches the keep-out"
+open(f"{work}/rows_to_keepout.def", "w").write(extended)
 PY
 [ $? -eq 0 ] || { echo "TEST FAILED: could not make the damaged copies"; exit 1; }
+
+# The rows case is checked with the halo on, at edec_rev_b's value, over
+# the level's own settings.
+{
+  [ -n "${LEVEL_SETTINGS:-}" ] && echo "source $LEVEL_SETTINGS"
+  grep '^set keepout_halo ' flow/edec_rev_b.tcl
+} > "$work/halo_settings.tcl"
+grep -q '^set keepout_halo [0-9.]*[1-9]' "$work/halo_settings.tcl" || { echo "TEST FAILED: no halo setting found"; exit 1; }
 
 status=0
 run_check() {
@@ -51,10 +74,12 @@ if [ $? -ne 0 ]; then
   status=1
 fi
 
-for case in turned_macro:macros cell_in_keepout:keepout_contents cells_out_of_region:region_shares; do
+for case in turned_macro:macros cell_in_keepout:keepout_contents cells_out_of_region:region_shares rows_to_keepout:keepout_halo; do
   name=${case%%:*}
   item=${case##*:}
-  run_check "$work/$name.def" "$work/$name.log"
+  settings=${LEVEL_SETTINGS:-}
+  [ "$name" = rows_to_keepout ] && settings=$work/halo_settings.tcl
+  LEVEL_SETTINGS=$settings run_check "$work/$name.def" "$work/$name.log"
   code=$?
   if [ $code -eq 0 ]; then
     echo "TEST FAILED: the check passes $name.def"
