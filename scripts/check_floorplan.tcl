@@ -263,10 +263,12 @@ if {$keepout_halo > 0} {
     if {$rows == 0 || $instances == 0 || $grid_shapes == 0} {
       lappend near "nothing to check ($rows rows, $instances instances, $grid_shapes grid shapes)"
     }
-    result keepout_halo [expr {[llength $near] == 0}] [format \
-      "%.3f um west, %.3f um south (spacing %.3f um); %d rows, %d instances, %d M1-M4 grid shapes checked, %d within (%s) %s" \
-      [um $halo_west] [um $halo_south] $keepout_halo $rows $instances $grid_shapes [llength $near] \
-      [join [lmap {kind count} $kinds { string cat "$count $kind" }] {, }] [lrange $near 0 9]]
+    set figure [format "%.3f um west, %.3f um south (spacing %.3f um); %d rows, %d instances, %d M1-M4 grid shapes checked, %d within" \
+      [um $halo_west] [um $halo_south] $keepout_halo $rows $instances $grid_shapes [llength $near]]
+    if {[llength $near] > 0} {
+      append figure " ([join [lmap {kind count} $kinds { string cat "$count $kind" }] {, }]) [lrange $near 0 9]"
+    }
+    result keepout_halo [expr {[llength $near] == 0}] $figure
   }
 } else {
   puts [format "     %-28s %s" keepout_halo "not checked, no halo set"]
