@@ -617,6 +617,48 @@ to V4 may differ. The whole block is then timed at every corner for its
 views, and signed off with ``base_layers`` and the masks from M6 and V5 up
 frozen against the base.
 
+Release 1.5
+-----------
+
+Release 1.5 adds level ``edec_rev_b``, revision B of the 1 GHz base, built
+from the fixed RTL with hold timed at TT as well as FF and repaired again on
+the routed extraction.
+
+Keep-out halo
+~~~~~~~~~~~~~
+
+The chip's monitor may route M1 to M4 right up to the keep-out's edge. On the
+released levels the rows end at that edge, and the M2 rail of the row just
+below the keep-out stops 0.018 um short of it, which the router's check marks
+as an end-of-line keep-out fault on M2 (0.031 um ahead of a line end). So
+``edec_rev_b`` keeps a halo on M1 to M4 along the keep-out's west and south
+edges, sized by the largest spacing that the kit's tech LEF gives on those
+layers:
+
+===== ============================================ ========
+Layer Rule                                         Spacing
+===== ============================================ ========
+M1    SPACING                                      0.018 um
+M2    SPACING                                      0.018 um
+M3    SPACING                                      0.018 um
+M4    SPACING                                      0.024 um
+M4    SPACINGTABLE PARALLELRUNLENGTH, WIDTH 0.025  0.072 um
+===== ============================================ ========
+
+The wide-wire row of M4's spacing table, 0.072 um, is the largest, and the
+end-of-line and corner rules of these layers (0.048 um at most) stay inside
+it. The setting ``keepout_halo`` holds it. The floorplan rounds it out to
+whole sites of asap7sc7p5t on the west edge, 2 x 0.054 = 0.108 um, and to a
+whole row on the south edge, 0.270 um. Rows beside and under the keep-out
+then end at 228.312 um instead of 228.420 um, and the row below the halo ends
+there too, because its upper rail would otherwise run along the halo's edge.
+This takes 1,390 sites (20.3 um2) out of the rows. The grid script cuts any
+M1 to M4 grid shape at the halo and removes the grid vias that reach M4 or
+below from it. The keep-out itself, its placement and routing blockages and
+the opening of the LEF abstract over it are as released. The floorplan check
+fails any row, instance or M1 to M4 grid wire or via within the halo when the
+setting is non-zero.
+
 Test
 ----
 
