@@ -32,7 +32,28 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macro_masters -halo 2.0
 add_pdn_connect -grid memories -layers {M4 M5}
 
+# The halo is blocked on M1 to M4 while the grid is built, so that pdngen
+# ends the rails and their via arrays short of it. A via array runs the
+# whole rail, so cutting it afterwards would disconnect the M1 rail.
+set halo_obstructions {}
+if {$keepout_halo > 0} {
+  lassign [keepout_box] keepout_xmin keepout_ymin keepout_xmax keepout_ymax
+  set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+  set site_width [micron [$site getWidth]]
+  set row_height [micron [$site getHeight]]
+  set halo_xmin [expr {$keepout_xmin - [dbu [expr {ceil($keepout_halo / $site_width - 1e-6) * $site_width}]]}]
+  set halo_ymin [expr {$keepout_ymin - [dbu [expr {ceil($keepout_halo / $row_height - 1e-6) * $row_height}]]}]
+  foreach layer_name $keepout_layers {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    lappend halo_obstructions [odb::dbObstruction_create [ord::get_db_block] $layer $halo_xmin $halo_ymin $keepout_xmax $keepout_ymax]
+  }
+}
+
 pdngen
+
+foreach obstruction $halo_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # A strap across the keep-out's edge would leave its vias outside as bare
 # pads, so the offsets above must keep every strap off both edges.
@@ -94,51 +115,34 @@ foreach net_name {VDD VSS} {
 }
 puts "grid shapes removed or cut at the keep-out: $removed"
 
-# halo: rails cut at its edge, vias that reach M4 or below removed
+# nothing of the grid on M1 to M4 in the halo
 if {$keepout_halo > 0} {
-  set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
-  set site_width [micron [$site getWidth]]
-  set row_height [micron [$site getHeight]]
-  set halo_xmin [expr {$keepout_xmin - [dbu [expr {ceil($keepout_halo / $site_width - 1e-6) * $site_width}]]}]
-  set halo_ymin [expr {$keepout_ymin - [dbu [expr {ceil($keepout_halo / $row_height - 1e-6) * $row_height}]]}]
   set top_level [[[ord::get_db_tech] findLayer [lindex $keepout_layers end]] getRoutingLevel]
-  set cut 0
+  set in_halo 0
   foreach net_name {VDD VSS} {
     foreach wire [[[ord::get_db_block] findNet $net_name] getSWires] {
       foreach box [$wire getWires] {
-        if {![overlaps $box $halo_xmin $halo_ymin $keepout_xmax $keepout_ymax]} continue
+        if {![overlaps $box $halo_xmin $keepout_ymin $keepout_xmin $keepout_ymax] && ![overlaps $box $halo_xmin $halo_ymin $keepout_xmax $keepout_ymin]} continue
         if {[$box isVia]} {
           set via [$box getTechVia]
           if {$via eq "NULL"} {
             set via [$box getBlockVia]
           }
-          if {[[$via getBottomLayer] getRoutingLevel] <= $top_level} {
-            odb::dbSBox_destroy $box
-            incr cut
-          }
-          continue
+          set level [[$via getBottomLayer] getRoutingLevel]
+        } else {
+          set level [[$box getTechLayer] getRoutingLevel]
         }
-        set tech_layer [$box getTechLayer]
-        if {[$tech_layer getName] ni $keepout_layers} continue
-        set xmin [$box xMin]
-        set ymin [$box yMin]
-        set xmax [$box xMax]
-        set ymax [$box yMax]
-        set type [$box getWireShapeType]
-        odb::dbSBox_destroy $box
-        incr cut
-        if {$xmax - $xmin >= $ymax - $ymin} {
-          if {$xmin < $halo_xmin} {
-            odb::dbSBox_create $wire $tech_layer $xmin $ymin $halo_xmin $ymax $type
-          }
-        } elseif {$ymin < $halo_ymin} {
-          odb::dbSBox_create $wire $tech_layer $xmin $ymin $xmax $halo_ymin $type
+        if {$level <= $top_level} {
+          incr in_halo
         }
       }
     }
   }
-  puts [format "grid shapes cut or removed in the keep-out's halo (%.3f um west, %.3f um south): %d" \
-    [micron [expr {$keepout_xmin - $halo_xmin}]] [micron [expr {$keepout_ymin - $halo_ymin}]] $cut]
+  if {$in_halo > 0} {
+    stop_flow "$in_halo grid shapes on M1 to M4 lie in the keep-out's halo"
+  }
+  puts [format "grid clear of the keep-out's halo (%.3f um west, %.3f um south)" \
+    [micron [expr {$keepout_xmin - $halo_xmin}]] [micron [expr {$keepout_ymin - $halo_ymin}]]]
 }
 
 connect_supplies
