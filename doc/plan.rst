@@ -652,12 +652,13 @@ whole sites of asap7sc7p5t on the west edge, 2 x 0.054 = 0.108 um, and to a
 whole row on the south edge, 0.270 um. Rows beside and under the keep-out
 then end at 228.312 um instead of 228.420 um, and the row below the halo ends
 there too, because its upper rail would otherwise run along the halo's edge.
-This takes 1,390 sites (20.3 um2) out of the rows. The grid script cuts any
-M1 to M4 grid shape at the halo and removes the grid vias that reach M4 or
-below from it. The keep-out itself, its placement and routing blockages and
-the opening of the LEF abstract over it are as released. The floorplan check
-fails any row, instance or M1 to M4 grid wire or via within the halo when the
-setting is non-zero.
+This takes 1,390 sites (20.3 um2) out of the rows. The grid script blocks
+M1 to M4 over the halo while the grid is built, so the rails and their via
+arrays stop 0.018 um short of it as they did at the keep-out, and it stops if
+any M1 to M4 grid shape remains in the halo. The keep-out itself, its
+placement and routing blockages and the opening of the LEF abstract over it
+are as released. The floorplan check fails any row, instance or M1 to M4 grid
+wire or via within the halo when the setting is non-zero.
 
 Test
 ----

@@ -18,16 +18,16 @@ metal-route``) on the final DEF of each level in release 1.4's own run. Every
 one of the six gives the same single marker, and the six reports are
 byte-identical:
 
-============== ======================= ==========
-Level          DEF                     Violations
-============== ======================= ==========
-``edec``       ``edec/final.def``      1
-``edec_eco``   ``edec_eco/final.def``  1
-``edec_eco2``  ``edec_eco2/final.def`` 1
-``edec_1g``    ``edec_1g/final.def``   1
+============== ======================== ==========
+Level          DEF                      Violations
+============== ======================== ==========
+``edec``       ``edec/final.def``       1
+``edec_eco``   ``edec_eco/final.def``   1
+``edec_eco2``  ``edec_eco2/final.def``  1
+``edec_1g``    ``edec_1g/final.def``    1
 ``edec_spare`` ``edec_spare/final.def`` 1
 ``edec_metal`` ``edec_metal/final.def`` 1
-============== ======================= ==========
+============== ======================== ==========
 
 ::
 
@@ -59,18 +59,24 @@ Floorplan of edec_rev_b             without halo     with halo
 =================================== ================ ================
 row end beside the keep-out         228.420 um       228.312 um
 rows cut under the keep-out         ROW_525 and up   ROW_524 and up
-rail ends on M2 near the keep-out   228.402 um       228.312 um
+rail ends on M2 near the keep-out   228.402 um       228.294 um
 row sites                           1,843,204        1,841,814
-grid shapes cut in the halo         n/a              0
 check_drc on place.def              1 violation      0 violations
 =================================== ================ ================
 
-The grid needs no cut of its own, because its rails follow the shortened
-rows. The grid script's cut is there in case a later grid change puts a
-shape into the halo. The LEF abstract written from the halo build's placed
-database still gives M1 to M4 the obstruction of the die less the keep-out
-(``RECT 0 0 285.552 143.1`` and ``RECT 0 143.1 228.42 191.16`` on M2, as in
-release 1.4's ``edec_metal``).
+The grid script blocks M1 to M4 over the halo while pdngen runs and takes
+the blockage away afterwards, so the rails and their V1 arrays end 0.018 um
+short of the halo, as they did at the keep-out. A first version cut the grid
+after pdngen instead. On the floorplan without halo it removed 568 shapes,
+among them whole V1 arrays, which run the length of a rail, and the grid
+check then found the M1 rails unconnected. With the blockage the same
+floorplan gives rails that stop at the halo, and only the end cells left in
+the halo are cut off, which the grid check reports.
+
+The LEF abstract written from the halo build's placed database still gives
+M1 to M4 the obstruction of the die less the keep-out (``RECT 0 0 285.552
+143.1`` and ``RECT 0 143.1 228.42 191.16`` on M2, as in release 1.4's
+``edec_metal``).
 
 The floorplan and grid stages with the change give the released
 ``floorplan.def`` and ``grid.def`` of ``edec`` and ``edec_spare`` again, byte
@@ -100,7 +106,8 @@ Placement
 
 ``make edec-rev-b-place`` was run with the halo and again with
 ``keepout_halo 0`` over the same settings. Both synthesized the same
-netlist.
+netlist. The halo build was placed again after the grid change above and
+gave the same figures.
 
 ========================== ============== ==============
 place_figures.txt          without halo   with halo
@@ -115,15 +122,15 @@ fast threshold             12.0 %         9.4 %
 slew violations            0              1
 ========================== ============== ==============
 
-The floorplan's utilization is 54.0 % in both, because the core is frozen
-and the halo takes 20.3 um2 of rows, 0.08 % of them. Within 2 um of the
-keep-out's west and south edges both placements hold 28 cells. The timing
-differences are those of a perturbed global placement, from one run each, and
-say nothing about the halo itself. By the logs, synthesis took 36 s with the
-kit update, global placement 24 s and detailed placement 8 s, and the
-reference build's whole ``make edec-rev-b-place``, synthesis included,
-47.5 s. The floorplan check took 2.5 s and its test 6.8 s, and each level's
-``check_drc.tcl`` about a second.
+The floorplan's utilization is 54.0 % in both, because the core is frozen and
+the halo takes 20.3 um2 of rows, 0.08 % of them. Within 2 um of the keep-out's
+west and south edges both placements hold 28 cells. The timing differences,
+and the one slew violation, are those of a perturbed global placement, from
+one run each, and say little about the halo itself. By the logs, synthesis
+took 36 s with the kit update, global placement 24 s and detailed placement 8
+s, and the reference build's whole ``make edec-rev-b-place``, synthesis
+included, 47.5 s. The floorplan check took 2.5 s and its test 6.8 s, and each
+level's ``check_drc.tcl`` about a second.
 
 Open
 ----
