@@ -25,3 +25,7 @@ set hold_margin 10
 # first two tries (edec_spare's and this level's routed layouts), so the pass
 # aims 2 ps past the goal.
 set routed_hold_reroute 2.0
+
+# The chip's monitor may route M1 to M4 up to the keep-out's edge, so the
+# block keeps M4's wide-metal spacing from it (the plan, Release 1.5).
+set keepout_halo 0.072
