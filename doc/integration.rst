@@ -173,6 +173,32 @@ or refused packet directly followed by a configuration that changes
 ``edec_metal`` is free of it, so a chip that keeps ``edec_eco2`` should not
 change ``error_mask`` right behind a packet that can raise code 5 or 6.
 
+Revision B
+----------
+
+Release 1.5 adds ``edec_rev_b`` (``build/edec_rev_b/``), revision B of the
+1 GHz base. It is built afresh from the fixed RTL (release 1.2's function with
+the error mask fix), so it is free of DR-15, and it keeps ``edec_spare``'s
+spare groups for later metal-only ECOs. Its pins, their order and the outline
+are ``edec_metal``'s (sign-off's frozen check), so it drops into the same
+slot. What differs for the chip is in the layout: hold is held at +6 ps or
+more at every corner and mode in sign-off, which leaves the 4 to 6 ps that
+flat timing of the chip loses inside a copy, and no M1 to M4 shape of the
+block stands within the keep-out halo (see `Keep-out`_). Its base masks are
+its own, so a chip that has committed ``edec_spare``'s base layers keeps
+``edec_metal``.
+
+Which database to take:
+
+============================== ==================================================
+Chip                           Database
+============================== ==================================================
+900 MHz, release 1.2 function  ``edec_eco2`` (keeps DR-15, setup +18.1 ps)
+1 GHz, base masks committed    ``edec_metal`` (hold +2.6 ps at TT, under the
+                               chip's 4 to 6 ps)
+1 GHz, new masks               ``edec_rev_b``
+============================== ==================================================
+
 Copies and placement
 --------------------
 
@@ -440,6 +466,20 @@ the block's own signals on M5 to M7, and the M8 and M9 mesh runs across it
 without vias, as the tables above show. The top can therefore use the
 keep-out for its own cells and for wires on M1 to M4, and it must treat M5
 to M9 there as taken by the block.
+
+On every level up to ``edec_metal`` the rows end exactly at the keep-out's
+west edge, and the VSS rail at y = 143.100 um ends 0.018 um short of its
+corner. The router's check of the whole layout (``scripts/check_drc.tcl``)
+reports that as one M2 end-of-line marker on ``edec``, ``edec_eco``,
+``edec_eco2``, ``edec_1g``, ``edec_spare`` and ``edec_metal``
+(``runs/keepout_halo.rst``), and a monitor's M2 wire placed against that edge
+would break the same rule. A chip that takes one of these levels must keep
+its own M1 to M4 shapes 0.072 um (M4's wide-wire spacing) from the keep-out's
+west and south edges. ``edec_rev_b`` keeps that halo itself: its rows, rails,
+grid vias and cells end 0.108 um west of the keep-out and 0.270 um south of it
+(two sites and one row), routing obstructions on M1 to M4 keep its wires out
+of the same strip, and the monitor may use the keep-out up to its edge. The floorplan check's halo item holds that, and the
+router's check of ``edec_rev_b``'s whole layout finds no marker.
 
 The LEF abstract shows the same. ``flow/abstract.tcl`` obstructs every layer
 over the whole outline and then cuts the obstructions on M1 to M4 and on the
