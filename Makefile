@@ -351,6 +351,11 @@ SIGNOFF_FLAGS ?=
 # minutes a pair for edec_spare and edec_metal against about 20 for one run
 # on every core. Each run's report is printed whole when it ends.
 SIGNOFF_LEVELS := edec edec_eco edec_eco2 edec_1g edec_spare edec_metal edec_rev_b
+
+# The handed databases whose clock and memory tables are committed and must
+# come out the same. Release 1.5's run writes edec_rev_b's tables for the
+# first time (make integration-budgets HANDOFF_LEVELS="... edec_rev_b").
+SIGNOFF_HANDED := edec_eco2 edec_metal
 SIGNOFF_JOBS ?= 7
 
 .PHONY: signoff-runs $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
@@ -375,7 +380,8 @@ signoff: gds views eco eco2 edec-1g edec-spare edec-metal edec-rev-b
 	$(MAKE) metal-mask-cases metal-mask-released metal-mask-packet metal-mask-test
 	$(MAKE) edec-metal-checks
 	$(MAKE) edec-rev-b-checks
-	$(MAKE) handoff-all HANDOFF_LEVELS="edec_eco2 edec_metal edec_rev_b"
+	$(MAKE) handoff-all HANDOFF_LEVELS="$(SIGNOFF_HANDED)"
+	$(MAKE) handoff-tables HANDOFF_BUILD=build/edec_rev_b HANDOFF_SETTINGS=$(EDEC_REV_B_SETTINGS)
 
 clean:
 	rm -rf $(BUILD_DIR)
