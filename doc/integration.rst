@@ -477,8 +477,8 @@ would break the same rule. A chip that takes one of these levels must keep
 its own M1 to M4 shapes 0.072 um (M4's wide-wire spacing) from the keep-out's
 west and south edges. ``edec_rev_b`` keeps that halo itself: its rows, rails,
 grid vias and cells end 0.108 um west of the keep-out and 0.270 um south of it
-(two sites and one row), routing obstructions on M1 to M4 keep its wires out
-of the same strip, and the monitor may use the keep-out up to its edge. The floorplan check's halo item holds that, and the
+(two sites and one row), routing obstructions on M1 to M4 keep its wires
+0.072 um from it, and the monitor may use the keep-out up to its edge. The floorplan check's halo item holds that, and the
 router's check of ``edec_rev_b``'s whole layout finds no marker.
 
 The LEF abstract shows the same. ``flow/abstract.tcl`` obstructs every layer

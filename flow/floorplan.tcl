@@ -91,10 +91,13 @@ if {$keepout_halo > 0} {
   set rows_end_y [expr {$keepout_y - $halo_south}]
   puts [format "  keep-out halo %.3f um west, %.3f um south (spacing %.3f um)" $halo_west $halo_south $keepout_halo]
 
-  # The routers keep their wires out of the halo as well.
+  # The routers keep their wires the spacing itself from the keep-out. An
+  # obstruction over the whole rounded halo would face the rails' ends 0.018 um
+  # away, inside M2's end-of-line keep-out of 0.031 um.
   foreach layer_name $keepout_layers {
     set layer [[ord::get_db_tech] findLayer $layer_name]
-    odb::dbObstruction_create $block $layer {*}[lmap value [list $rows_end_x $rows_end_y $die_width $die_height] { dbu $value }]
+    odb::dbObstruction_create $block $layer \
+      {*}[lmap value [list [expr {$keepout_x - $keepout_halo}] [expr {$keepout_y - $keepout_halo}] $die_width $die_height] { dbu $value }]
   }
 }
 
