@@ -657,7 +657,10 @@ M1 to M4 over the halo while the grid is built, so the rails and their via
 arrays stop 0.018 um short of it as they did at the keep-out, and it stops if
 any M1 to M4 grid shape remains in the halo. The keep-out itself, its
 placement and routing blockages and the opening of the LEF abstract over it
-are as released. The floorplan check fails any row, instance or M1 to M4 grid
+are as released. A second routing blockage on M1 to M4 starts 0.072 um from
+the keep-out, so that wires keep the spacing too. It does not cover the whole
+rounded halo, because its edge would then face the rails' ends 0.018 um away,
+inside M2's end-of-line keep-out. The floorplan check fails any row, instance or M1 to M4 grid
 wire or via within the halo when the setting is non-zero.
 
 Test
