@@ -74,6 +74,21 @@ edec_metal,setup_slack_ns,0.057087
 edec_metal,synth_cells,51759
 edec_metal,timed_endpoints,57276
 edec_metal,wire_length_um,519895
+edec_rev_b,bench_cycles,18391
+edec_rev_b,bench_tokens_per_cycle,0.965
+edec_rev_b,cell_area_um2,8814.94
+edec_rev_b,core_area_um2,53561.1
+edec_rev_b,die_area_um2,54586.1
+edec_rev_b,excepted_endpoints,436
+edec_rev_b,exceptions,8
+edec_rev_b,hold_slack_ns,0.007909
+edec_rev_b,max_delays_ns,11
+edec_rev_b,period_ns,1
+edec_rev_b,power_mw,136.335
+edec_rev_b,setup_slack_ns,0.041314
+edec_rev_b,synth_cells,51759
+edec_rev_b,timed_endpoints,57276
+edec_rev_b,wire_length_um,527977
 edec_spare,bench_cycles,18391
 edec_spare,bench_tokens_per_cycle,0.965
 edec_spare,cell_area_um2,8882.34
