@@ -19,8 +19,7 @@ foreach path [list $database $spef] {
 }
 
 # Hold is read at TT as well, which the released levels do not load.
-set flow_corners {slow typical fast}
-read_kit
+read_kit {slow typical fast}
 read_db $database
 set_layer_settings
 set ::clock_tree_built 1
