@@ -77,14 +77,16 @@ edec-rev-b-loops: edec-rev-b $(KIT_UPDATE_DIR)/setRC.tcl scripts/eco_loops.tcl
 	done
 
 # The level's own checks after its sign-off run: the floorplan on the placed
-# and final layout (with the keep-out halo), the clock report at three
+# and final layout with the keep-out halo, and its test on rows that reach
+# the keep-out's edge, the clock report at three
 # corners, equivalence, hold cells, the views in a two-copy top, scan shift
 # through every chain, the reset simulation and the error mask cases on its
 # final netlist, no constant-output cell but the spares, the spare groups,
 # the router's check of the whole layout, the loop legs and the picture.
 .PHONY: edec-rev-b-checks
 edec-rev-b-checks: edec-rev-b
-	$(EDEC_REV_B_MAKE) check-floorplan check-final clock-report equivalence equivalence-placed equivalence-placed-test hold-report
+	$(EDEC_REV_B_MAKE) check-floorplan check-floorplan-test check-final clock-report equivalence equivalence-placed \
+	  equivalence-placed-test hold-report
 	$(MAKE) edec-rev-b-equivalence-abc
 	$(MAKE) views-check VIEWS_BUILD=$(EDEC_REV_B_DIR) LEVEL_SETTINGS=$(EDEC_REV_B_SETTINGS)
 	$(MAKE) scan-sim BUILD_DIR=$(EDEC_REV_B_DIR)/scan_sim CELL_MODELS=$(EDEC_REV_B_DIR)/cell_models.v \
