@@ -395,9 +395,10 @@ so the memories can be about 40% slower than timed, and with the memories
 scaled like the cells its worst memory path keeps +30.4 ps. On ``edec_metal``
 the symbol and history memories' read data leave 57.1 ps, which is the block's
 worst path, and with the memories scaled by the cells' SS-to-TT ratio of 1.41
-in place of the 10% derate that path misses by 10.9 ps. A chip that takes
-``edec_metal`` should have its memory paths timed again once the memories
-have a real SS view.
+in place of the 10% derate that path misses by 10.9 ps. On ``edec_rev_b`` the
+same read data leave 41.1 ps, and at the cells' ratio of 1.416 the path
+misses by 27.8 ps. A chip that takes either 1 GHz database should have its
+memory paths timed again once the memories have a real SS view.
 
 The IR analysis is judged at TT (0.7 V). It feeds each rail from bumps on a
 50 um pitch, in the block's coordinates VDD at (25 + 50 i, 25 + 50 j) um and
