@@ -21,7 +21,11 @@ and the record check, for want of a recorded run; the recorded run passed. The e
 rows before its sign-off give our own extraction at SS and hold at FF after
 detailed routing (``spare_cells.rst``), and the edec_metal row our own
 extraction at SS after the ECO's routing (``metal_eco.rst``). Their sign-off
-rows give hold at TT, the worst corner there.
+rows give hold at TT, the worst corner there. The edec_rev_b rows before its
+sign-off give our own extraction at SS and hold at FF after the routed hold
+pass, or after detailed routing where the build had no pass yet
+(``routed_hold_pass.rst``); the DRC column there is the router's check of
+the whole layout. Its sign-off rows give hold at FF, its worst corner.
 
 =============================== ============ ============= ============ ====== ========= ===== ======Run                             Stage        core_clk WNS  fab_clk WNS  TNS    Hold      Overf DRC   Area (um2)
 =============================== ============ ============= ============ ====== ========= ===== =============
@@ -85,6 +89,19 @@ release 1.4, edec_eco2 (clean)  sign-off     +18.1 ps      pass         0      +
 release 1.4, edec_1g (clean)    sign-off     +74.3 ps      pass         0      +9.6 ps   0     0     29,620
 release 1.4, edec_spare (clean) sign-off     +57.1 ps      pass         0      +2.6 ps   0     0     29,758
 release 1.4, edec_metal (clean) sign-off     +57.1 ps      pass         0      +2.6 ps   0     0     29,758
+edec_rev_b, three-corner trees  detail route +18.1 ps      n/a          0      +12.8 ps  0     n/a   n/a
+edec_rev_b, 15 ps, no halo      hold pass    +53.0 ps      n/a          0      +14.0 ps  0     n/a   n/a
+edec_rev_b, 10 ps, estimate     hold pass    +42.7 ps      n/a          0      +10.3 ps  0     n/a   n/a
+edec_rev_b, halo obstruction    detail route +35.0 ps      n/a          0      +9.6 ps   0     1     n/a
+edec_rev_b, final build         final        +33.5 ps      +217.2 ps    0      +9.3 ps   0     0     29,691
+edec_rev_b sign-off, recorded   sign-off     +41.3 ps      pass         0      +7.9 ps   0     0     29,691
+release 1.5, edec (clean)       sign-off     +109.5 ps     pass         0      +8.5 ps   0     0     29,575
+release 1.5, edec_eco (clean)   sign-off     +103.4 ps     pass         0      +9.7 ps   0     0     29,576
+release 1.5, edec_eco2 (clean)  sign-off     +18.1 ps      pass         0      +9.8 ps   0     0     29,621
+release 1.5, edec_1g (clean)    sign-off     +74.3 ps      pass         0      +9.6 ps   0     0     29,620
+release 1.5, edec_spare (clean) sign-off     +57.1 ps      pass         0      +2.6 ps   0     0     29,758
+release 1.5, edec_metal (clean) sign-off     +57.1 ps      pass         0      +2.6 ps   0     0     29,758
+release 1.5, edec_rev_b (clean) sign-off     +41.3 ps      pass         0      +7.9 ps   0     0     29,691
 =============================== ============ ============= ============ ====== ========= ===== =============
 
 Records
@@ -154,5 +171,17 @@ Records
   masks and timing through the fix.
 * ``release_1_4.rst``: release 1.4, the base with spare cells and the
   metal-only ECO, with the before-and-after table and the clean release run.
+* ``spare_leaf.rst``: the spare flops alone on their clock leaf, and the
+  spare check's list and failing case.
+* ``keepout_halo.rst``: the keep-out's M2 marker on every released level,
+  the halo's derivation and the floorplan check's halo item.
+* ``hold_margin_rev_b.rst``: the port nets' estimate against extraction, its
+  correction, and the placement hold margin from the routing loss.
+* ``routed_hold_pass.rst``: the routed hold pass on edec_spare and on the
+  builds of edec_rev_b, its stop, and the clock tree stage's corners.
+* ``handoff_tables.rst``: the clock and memory budget tables of the handed
+  databases.
+* ``release_1_5.rst``: release 1.5, revision B of the 1 GHz base, with the
+  before-and-after table and the clean release run.
 * ``signoff.csv``: the figures of the latest recorded runs of the levels,
   written by the sign-off command.
