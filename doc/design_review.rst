@@ -426,8 +426,9 @@ are covered by the level's flow, its checks and its sign-off run.
      - medium
      - ``edec_rev_b`` keeps every M1 to M4 shape a halo, derived from the
        kit's largest spacing rule on those layers, back from the keep-out's
-       west and south edges. The README and notes list the marker on the
-       released levels and give the spacing to keep there.
+       west and south edges. The README and notes list the marker, which the
+       check finds on every released level, and give the spacing to keep
+       there (``runs/keepout_halo.rst``).
      - the floorplan check's halo item and its failing case on rows that
        reach the edge (``make check-floorplan-test``); the router's check of
        ``edec_rev_b``'s whole layout (``make edec-rev-b-drc``)

@@ -14,7 +14,10 @@ kit with the same die, pins and keep-out. The chip carries two copies and
 took the ``edec_eco2`` database at 900 MHz or the ``edec_1g`` database at
 1 GHz. Release 1.4 adds a base with spare cells at 1 GHz (``edec_spare``) and
 a metal-only ECO on it (``edec_metal``), which fixes the error mask fault and
-is the database that the chip now takes at 1 GHz.
+is the database that the chip now takes at 1 GHz. Release 1.5 adds
+revision B of that base (``edec_rev_b``), built afresh from the fixed RTL
+with hold held at +6 ps on the routed extraction and a halo around the
+keep-out, for a chip that makes new masks.
 
 ========================= ======= ========== ================================
 Level                     Release Core clock Built by
@@ -25,6 +28,7 @@ Level                     Release Core clock Built by
 ``edec_1g``               1.3     1 GHz      ``make edec-1g``
 ``edec_spare``            1.4     1 GHz      ``make edec-spare``
 ``edec_metal``            1.4     1 GHz      ``make edec-metal``
+``edec_rev_b``            1.5     1 GHz      ``make edec-rev-b``
 ========================= ======= ========== ================================
 
 Each release is rebuilt from a clean checkout of its commit, with the tools
@@ -112,6 +116,55 @@ flow's figure) from the before-and-after table of ``runs/release_1_3.rst``,
 which read ``edec_eco2``'s figures on release 1.2's clean release run or on a
 build of release 1.2's flow with the same final DEF. Its port-register skew
 for ``edec_eco2`` is the baseline's row above.
+
+Release 1.5
+-----------
+
+Release 1.5 (commit ec8d18e, record ``runs/release_1_5.rst``) builds the
+1 GHz base again as revision B, level ``edec_rev_b``, from the fixed RTL, so
+it carries no DR-15, with ``edec_spare``'s spare groups and ``edec_metal``'s
+ports, pins, pin order and outline (sign-off's frozen check). Its settings
+(``flow/edec_rev_b.tcl``) turn on four flow steps that are off for every
+released level, whose netlists and final DEFs stay byte-identical:
+
+* Repair, routing and fill time hold at TT as well as FF. Placement and the
+  clock trees keep slow and fast, because with TT loaded the tree builder
+  made ``core_clk``'s tree 16 to 18 ps longer and the scan enable's bound
+  missed.
+* After detailed routing a pass times hold at TT and FF on a fresh
+  extraction and, below +6 ps, repairs it, routes only the new and split nets
+  with every other net held, and repeats for at most three rounds; it stops
+  the flow if hold stays below the bar or the router leaves a violation
+  (``runs/routed_hold_pass.rst``).
+* The port nets are estimated at the capacitance per um that extraction
+  finds at the die edge, and placement repairs hold to 10 ps in place of
+  15 ps (``runs/hold_margin_rev_b.rst``).
+* Rows, rails, grid vias and cells end a halo of 0.108 um west and 0.270 um
+  south of the keep-out, derived from M4's 0.072 um spacing, and routing
+  keeps 0.072 um from it (the plan, Release 1.5; ``runs/keepout_halo.rst``).
+
+Closed with release 1.5: DR-21 to DR-28 of the design review, each with the
+step or check that covers it; the level with its sign-off at the revision B
+limits (hold at least +6 ps), its own checks and hand-off views; every handed
+database's clock table and memory budget (``doc/integration_budgets.rst``);
+the keep-out marker listed on the released levels with the spacing the chip
+keeps there; and the spare check's list of spare flops alone on their leaf.
+
+Open with release 1.5:
+
+* Setup on ``edec_rev_b`` is +41.3 ps against ``edec_metal``'s +57.1 ps on
+  the same path class (a symbol memory into ``token_underrun``). The plan
+  expected it near +57 ps.
+* The released build needed no round of the routed pass, so its repair is
+  shown on earlier builds only.
+* The equivalence checker gave no answer on ``edec_rev_b``'s final netlist,
+  and ABC's proof stands in.
+* Six of its 82 spare flops are alone on their clock leaf.
+* ``edec_metal`` keeps its +2.6 ps of hold at TT, ``edec_eco2`` DR-15 and its
+  +18.1 ps, and every level before ``edec_rev_b`` the keep-out's M2 marker.
+* Scaled like the standard cells, the worst memory path misses by 10.9 ps
+  on ``edec_metal`` and by 27.8 ps on ``edec_rev_b``, estimates that the chip
+  should time again with real memory views.
 
 Release 1.4
 -----------
