@@ -25,7 +25,9 @@ rows give hold at TT, the worst corner there. The edec_rev_b rows before its
 sign-off give our own extraction at SS and hold at FF after the routed hold
 pass, or after detailed routing where the build had no pass yet
 (``routed_hold_pass.rst``); the DRC column there is the router's check of
-the whole layout. Its sign-off rows give hold at FF, its worst corner.
+the whole layout. Its sign-off rows give hold at FF, its worst corner. Its first sign-off run
+failed the record check alone, for want of a recorded row; the recorded run
+passed.
 
 =============================== ============ ============= ============ ====== ========= ===== ======Run                             Stage        core_clk WNS  fab_clk WNS  TNS    Hold      Overf DRC   Area (um2)
 =============================== ============ ============= ============ ====== ========= ===== =============
@@ -94,6 +96,7 @@ edec_rev_b, 15 ps, no halo      hold pass    +53.0 ps      n/a          0      +
 edec_rev_b, 10 ps, estimate     hold pass    +42.7 ps      n/a          0      +10.3 ps  0     n/a   n/a
 edec_rev_b, halo obstruction    detail route +35.0 ps      n/a          0      +9.6 ps   0     1     n/a
 edec_rev_b, final build         final        +33.5 ps      +217.2 ps    0      +9.3 ps   0     0     29,691
+edec_rev_b sign-off, first      sign-off     +41.3 ps      pass         0      +7.9 ps   0     0     29,691
 edec_rev_b sign-off, recorded   sign-off     +41.3 ps      pass         0      +7.9 ps   0     0     29,691
 release 1.5, edec (clean)       sign-off     +109.5 ps     pass         0      +8.5 ps   0     0     29,575
 release 1.5, edec_eco (clean)   sign-off     +103.4 ps     pass         0      +9.7 ps   0     0     29,576

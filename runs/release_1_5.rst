@@ -50,6 +50,13 @@ In its report the goal item reads ``hold_slack_ns: 0.007909 (at least
 0.006)``, and each frozen item (ports, pins, pin order, outline against
 ``edec_metal``'s final DEF) ``0 changes``.
 
+A first release run, on 9befdac, was stopped once its builds were done,
+because ``edec_rev_b``'s first sign-off run had failed the record check
+alone (no recorded row yet), which would have failed the release. Its six
+released levels' netlists and final DEFs already matched release 1.4's
+byte for byte. The recorded run and the checks' fixes followed, and the
+release run above started afresh.
+
 Before and after
 ----------------
 
