@@ -27,7 +27,7 @@ if {$synth_border_constants} {
   set_keep_hierarchy -in_place {*}$kept_modules
 }
 
-read_sdc -read_dir /opt/signoff $flow_sdc
+read_sdc -read_dir /opt/signoff [expr {$synth_sdc ne "" ? $synth_sdc : $flow_sdc}]
 
 # Lanes 1 to 3 read no scratch data, and their unread output would take the
 # read select flop with it, which set_keep_registers keeps in place.
