@@ -13,6 +13,11 @@ set flow_sdc constraints/edec_flow.sdc
 set func_sdc constraints/edec_func.sdc
 set shift_sdc constraints/edec_shift.sdc
 
+# Constraints that synthesis reads, where a level's differ from the layout
+# stages' flow_sdc; empty for every level up to revision B, which synthesize
+# with flow_sdc.
+set synth_sdc ""
+
 # Folder of an updated kit (Liberty copies, layer RC and extraction rules)
 # that the whole flow uses, empty for the installed kit
 set level_kit_dir ""
