@@ -663,6 +663,51 @@ rounded halo, because its edge would then face the rails' ends 0.018 um away,
 inside M2's end-of-line keep-out. The floorplan check fails any row, instance or M1 to M4 grid
 wire or via within the halo when the setting is non-zero.
 
+Release 1.6
+-----------
+
+Release 1.6 adds level ``edec_rev_c``, revision C of the 1 GHz base. It is
+built as ``edec_rev_b`` is, from the fixed RTL with one lane change, and it
+is timed with the SRAMs 1.6 times as slow at SS as their typical view.
+
+Memory derate of revision C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs have a typical view only (0.7 V, 25 C, a flat 218 ps from clock to
+output and flat setup and hold of 50 ps), and the levels up to revision B
+time them at every corner as that view with 10% on their delay. The standard
+cells on the memory paths take 1.412 to 1.431 times as long at SS as at TT,
+so the memories almost certainly slow down by more than 10%. We take a
+macro's bit cells and sense path to behave like the kit's SRAM-threshold
+devices and read the kit's flops from its Liberty
+(``python3 scripts/memory_derate.py``, DFFHQNx1, CLK to QN, SS over TT):
+
+========= ============================ ============
+Threshold Middle of the table          Whole table
+========= ============================ ============
+SRAM      1.519 (rise) to 1.557 (fall) 1.388-1.648
+RVT       1.468 to 1.483               1.414-1.585
+LVT       1.422 to 1.431               1.376-1.515
+SLVT      1.387 to 1.389               1.342-1.465
+========= ============================ ============
+
+The derate is therefore 1.6. It covers the SRAM-threshold flop at the middle
+of its table, every regular-Vt figure and the logic cells on the memory
+paths, and only the SRAM-threshold flop's corners at the table's edges (slow
+input slew with a heavy load) go beyond it, to 1.648. Revision C's own
+constraints (``constraints/edec_rev_c_memories.sdc``) derate the late
+clock-to-output of both memory kinds and their setup check by 1.6 at every
+corner, for sign-off and for the layout stages. Only SS binds, because TT and
+FF keep hundreds of picoseconds of setup slack. The early derate stays at
+0.90 and the hold check as the view gives it, because a memory at SS or FF
+needs no more hold than its typical view.
+
+At 1.6 the clock-to-output is 348.8 ps, 109.0 ps more than the 10% derate
+gives, and the setup check is 80 ps, 30 ps more. The figures stay estimates:
+no SS view of the macros exists, the factor does not cover the table's
+corners named above, a memory's own slew and load dependence, its hold at SS
+or FF, or its power, which stays the lump the specification gives.
+
 Test
 ----
 
