@@ -259,6 +259,8 @@ include flow/metal_route.mk
 include flow/edec_metal.mk
 include flow/edec_rev_b.mk
 include flow/edec_rev_b_spares.mk
+include eco/rev_c/sources.mk
+include flow/edec_rev_c.mk
 include flow/handoff.mk
 
 checks: check-floorplan check-floorplan-test equivalence equivalence-placed equivalence-placed-test
