@@ -12,6 +12,7 @@ LEVELS = {
     "edec_eco2": "the 900 MHz grade",
     "edec_metal": "the 1 GHz grade with the error mask fix",
     "edec_rev_b": "revision B of the 1 GHz grade",
+    "edec_rev_c": "revision C of the 1 GHz grade",
 }
 
 CORNERS = [("slow", "SS"), ("typical", "TT"), ("fast", "FF")]
@@ -22,6 +23,8 @@ BUDGET_KEYS = {
     "instances": int, "units": str, "clock_to_output": float, "out_slack": float, "read_budget": float,
     "setup": float, "in_slack": float, "setup_budget": float, "scaled_clock_to_output": float,
     "scaled_out_slack": float, "scaled_setup": float, "scaled_in_slack": float,
+    "derated_clock_to_output": float, "derated_out_slack": float, "derated_setup": float,
+    "derated_in_slack": float,
 }
 
 
@@ -95,6 +98,8 @@ def read_budget(path):
             budget["ratio_slow"] = float(words[3])
             budget["ratio_typical"] = float(words[5])
             budget["ratio_paths"] = int(words[7])
+        elif words[0] == "derate" and len(words) == 2:
+            budget["derate"] = float(words[1])
         elif words[0] == "kind" and len(words) % 2 == 0:
             fields = dict(zip(words[2::2], words[3::2]))
             if set(fields) != set(BUDGET_KEYS):
@@ -102,7 +107,7 @@ def read_budget(path):
             budget["kinds"][words[1]] = {key: BUDGET_KEYS[key](value) for key, value in fields.items()}
         else:
             fail(f"{path}: cannot read the line '{line}'")
-    for key in ("period", "block_slack", "ratio"):
+    for key in ("period", "block_slack", "ratio", "derate"):
         if key not in budget:
             fail(f"{path} has no {key} line")
     if len(budget["kinds"]) < 2:
@@ -168,6 +173,12 @@ def budget_table(level, budget):
          lambda kind: signed(budget["kinds"][kind]["scaled_out_slack"])),
         (f"worst slack into inputs at {budget['ratio']:.3f}",
          lambda kind: signed(budget["kinds"][kind]["scaled_in_slack"])),
+        (f"clock-to-output at {budget['derate']:.1f}", lambda kind: ps(budget["kinds"][kind]["derated_clock_to_output"])),
+        (f"setup at {budget['derate']:.1f}", lambda kind: ps(budget["kinds"][kind]["derated_setup"])),
+        (f"worst slack from read data at {budget['derate']:.1f}",
+         lambda kind: signed(budget["kinds"][kind]["derated_out_slack"])),
+        (f"worst slack into inputs at {budget['derate']:.1f}",
+         lambda kind: signed(budget["kinds"][kind]["derated_in_slack"])),
     ]
     rows = [[name] + [value(kind) for kind in kinds] for name, value in figures]
     header = ["SS figure (ps)"] + [f"``{kind}``" for kind in kinds]
@@ -184,7 +195,7 @@ def level_section(level, corners, budget):
     lines += paragraph(
         f"The standard cells on the {budget['ratio_paths']} worst memory paths take "
         f"{ps(budget['ratio_slow'])} ps at SS and {ps(budget['ratio_typical'])} ps at TT, "
-        f"a ratio of {budget['ratio']:.3f}, which the last four rows give the memories.")
+        f"a ratio of {budget['ratio']:.3f}, which the four rows after the budget give the memories.")
     lines += budget_table(level, budget)
     return lines
 
@@ -202,7 +213,8 @@ over the registers.
 
 The memory budget is timed at SS on the sign-off run's extraction. The SRAMs
 have a typical view only (0.7 V, 25 C, a flat clock-to-output of 218 ps and
-flat setup and hold of 50 ps), and the constraints derate their delay by 10%.
+flat setup and hold of 50 ps), and the constraints of the levels up to
+revision B derate their delay by 10%.
 For each memory kind the table gives the clock-to-output on its read data
 that the database still meets, which is the clock-to-output as timed plus
 the worst setup slack of the paths that start at that kind, and the setup
@@ -210,7 +222,10 @@ time on its inputs that it still meets, which is the setup as timed plus the
 worst slack of the paths that end there. The last rows time every memory
 path again with the memories' delay and checks scaled by the SS-to-TT ratio
 of the standard cells on the worst memory paths, in place of the 10%
-derate, as a guess at a real SS view. The memory figures are therefore
+derate, as a guess at a real SS view. The last four rows time them at
+revision C's derate, with the memories' clock-to-output and setup 1.6 times
+the typical view. ``edec_rev_c``'s own constraints set that derate, so its
+figures as timed are already at 1.6. The memory figures are therefore
 estimates.
 """
 

@@ -1,4 +1,5 @@
-# SRAM read-data and setup budgets at SS on sign-off's extraction
+# SRAM read-data and setup budgets at SS on sign-off's extraction, as timed,
+# scaled like the cells and at revision C's derate
 
 source flow/settings.tcl
 
@@ -243,10 +244,34 @@ foreach kind $macro_masters {
   dict set results $kind scaled_in_slack [get_property $in_path slack]
 }
 
+# The same paths at revision C's derate, which its own constraints set: the
+# memories' late clock-to-output and setup check 1.6 times the typical view,
+# the hold checks as timed.
+set revision_c_derate 1.6
+set_timing_derate -late $revision_c_derate -cell_delay $memory_cells
+set_timing_derate -late $revision_c_derate -cell_check $memory_cells
+set_timing_derate -early 1.0 -cell_check $memory_cells
+
+foreach kind $macro_masters {
+  set cells [get_cells [dict get $kinds $kind]]
+  set inputs [memory_inputs $cells]
+  set out_path [lindex [worst_paths slow 1 -from $cells] 0]
+  set in_path [lindex [worst_paths slow 1 -to $inputs] 0]
+  set launch [get_pins [get_full_name [get_property [get_property $out_path startpoint] instance]]/clk]
+  dict set results $kind derated_clock_to_output \
+    [expr {[get_property [lindex [get_property $out_path points] 0] arrival] - [clock_arrival $launch]}]
+  dict set results $kind derated_out_slack [get_property $out_path slack]
+  dict set results $kind derated_setup [sta::time_sta_ui [$in_path margin]]
+  dict set results $kind derated_in_slack [get_property $in_path slack]
+  puts [format "at %.1f, worst from %s: %.1f ps, %s" $revision_c_derate $kind [get_property $out_path slack] [path_text $out_path]]
+  puts [format "at %.1f, worst to %s: %.1f ps, %s" $revision_c_derate $kind [get_property $in_path slack] [path_text $in_path]]
+}
+
 # report and figures
 lappend lines [format "period %.1f" $period]
 lappend lines [format "block_slack %.1f" $block_worst]
 lappend lines [format "ratio %.3f slow %.1f typical %.1f paths %d" $ratio $slow_sum $typical_sum $ratio_count]
+lappend lines [format "derate %.2f" $revision_c_derate]
 puts [format "%-16s %4s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s" kind count c2q slack budget setup slack budget \
   c2q_ss slack setup_ss slack]
 foreach kind $macro_masters {
@@ -259,9 +284,10 @@ foreach kind $macro_masters {
       $scaled_clock_to_output $scaled_out_slack $scaled_setup $scaled_in_slack]
     puts "     worst from $kind: $out_path"
     puts "     worst to $kind: $in_path"
-    lappend lines [format "kind %s instances %d units %s clock_to_output %.1f out_slack %.1f read_budget %.1f setup %.1f in_slack %.1f setup_budget %.1f scaled_clock_to_output %.1f scaled_out_slack %.1f scaled_setup %.1f scaled_in_slack %.1f" \
+    lappend lines [format "kind %s instances %d units %s clock_to_output %.1f out_slack %.1f read_budget %.1f setup %.1f in_slack %.1f setup_budget %.1f scaled_clock_to_output %.1f scaled_out_slack %.1f scaled_setup %.1f scaled_in_slack %.1f derated_clock_to_output %.1f derated_out_slack %.1f derated_setup %.1f derated_in_slack %.1f" \
       $kind $instances $units $clock_to_output $out_slack $read_budget $setup $in_slack $setup_budget \
-      $scaled_clock_to_output $scaled_out_slack $scaled_setup $scaled_in_slack]
+      $scaled_clock_to_output $scaled_out_slack $scaled_setup $scaled_in_slack \
+      $derated_clock_to_output $derated_out_slack $derated_setup $derated_in_slack]
   }
 }
 
