@@ -260,6 +260,7 @@ include flow/edec_metal.mk
 include flow/edec_rev_b.mk
 include flow/edec_rev_b_spares.mk
 include eco/rev_c/sources.mk
+include eco/rev_c/bench.mk
 include flow/edec_rev_c.mk
 include flow/handoff.mk
 
@@ -339,9 +340,9 @@ equivalence-placed: $(BUILD_DIR)/place.v $(BUILD_DIR)/synth.v
 equivalence-placed-test: $(BUILD_DIR)/place_fault.v $(BUILD_DIR)/synth.v
 	$(EQUIVALENCE_PLACED_TEST) $(BUILD_DIR)/place_fault.v 2>&1 | tee $(BUILD_DIR)/equivalence_placed_test.log
 
-# Everything from a clean checkout: the seven levels (the baseline, both ECOs,
+# Everything from a clean checkout: the eight levels (the baseline, both ECOs,
 # the 1 GHz grade, its base with spare cells, the metal-only ECO on it and
-# revision B of that base),
+# revisions B and C of that base),
 # their sign-off runs, then the project's own checks. The metal-only ECO's
 # GDS comparison with its base is part of its build, ahead of sign-off.
 # The scan and reset simulations are required targets, and the committed pin
@@ -352,12 +353,11 @@ SIGNOFF_FLAGS ?=
 # The sign-off runs go two at a time on seven cores each, which took 21
 # minutes a pair for edec_spare and edec_metal against about 20 for one run
 # on every core. Each run's report is printed whole when it ends.
-SIGNOFF_LEVELS := edec edec_eco edec_eco2 edec_1g edec_spare edec_metal edec_rev_b
+SIGNOFF_LEVELS := edec edec_eco edec_eco2 edec_1g edec_spare edec_metal edec_rev_b edec_rev_c
 
 # The handed databases whose clock and memory tables are committed and must
-# come out the same. Release 1.5's run writes edec_rev_b's tables for the
-# first time (make integration-budgets HANDOFF_LEVELS="... edec_rev_b").
-SIGNOFF_HANDED := edec_eco2 edec_metal
+# come out the same.
+SIGNOFF_HANDED := edec_eco2 edec_metal edec_rev_b edec_rev_c
 SIGNOFF_JOBS ?= 7
 
 .PHONY: signoff-runs $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
@@ -366,7 +366,7 @@ signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 $(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff: gds views eco eco2 edec-1g edec-spare edec-metal edec-rev-b
+signoff: gds views eco eco2 edec-1g edec-spare edec-metal edec-rev-b edec-rev-c
 	$(MAKE) -j2 --output-sync=target signoff-runs
 	$(MAKE) checks check-final clock-report reset-sim check-eco check-eco-test check-eco-test-final decap-report eco-loops
 	$(MAKE) views-check
@@ -382,8 +382,8 @@ signoff: gds views eco eco2 edec-1g edec-spare edec-metal edec-rev-b
 	$(MAKE) metal-mask-cases metal-mask-released metal-mask-packet metal-mask-test
 	$(MAKE) edec-metal-checks
 	$(MAKE) edec-rev-b-checks
+	$(MAKE) edec-rev-c-checks
 	$(MAKE) handoff-all HANDOFF_LEVELS="$(SIGNOFF_HANDED)"
-	$(MAKE) handoff-tables HANDOFF_BUILD=build/edec_rev_b HANDOFF_SETTINGS=$(EDEC_REV_B_SETTINGS)
 
 clean:
 	rm -rf $(BUILD_DIR)

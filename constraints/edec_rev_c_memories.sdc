@@ -2,7 +2,7 @@
 #
 # The SRAMs have a typical view only (0.7 V, 25 C). Revision C times their
 # late clock-to-output and their setup check 1.6 times as long as that view
-# gives, at every corner, where the shared clock file gives them 10%. The
+# gives, at every corner, where the common clock file gives them 10%. The
 # factor comes from the kit's SRAM-threshold flop, whose clock-to-output at
 # SS is 1.52 to 1.56 times that at TT at the middle of its Liberty table (the
 # plan, section "Memory derate of revision C"). Only SS binds; TT and FF keep
