@@ -106,7 +106,8 @@ rev_c_netlist_bench = $(SIMULATE_GATES_TOP) edec_tb $(ECO2_BENCH_MODELS) $(CELL_
 # scan shift through every chain, the reset simulation and the error mask
 # cases on its final netlist, no constant-output cell but the spares, the
 # spare groups, the router's check of the whole layout, the loop legs, the
-# memory paths on the final extraction and the picture.
+# bench's overflow case and assertion tests, the memory paths on the final
+# extraction and the picture.
 .PHONY: edec-rev-c-checks
 edec-rev-c-checks: edec-rev-c
 	$(EDEC_REV_C_MAKE) check-floorplan check-floorplan-test check-final clock-report equivalence equivalence-placed \
@@ -123,5 +124,6 @@ edec-rev-c-checks: edec-rev-c
 	$(MAKE) edec-rev-c-spare-reach-placed edec-rev-c-spare-reach edec-rev-c-spare-reach-test
 	$(MAKE) edec-rev-c-drc
 	$(MAKE) edec-rev-c-loops
+	$(MAKE) rev-c-overflow-data rev-c-cut rev-c-overflow-test rev-c-rule-test rev-c-runs
 	$(MAKE) edec-rev-c-memory-paths edec-rev-c-memory-paths-final
 	$(EDEC_REV_C_MAKE) picture PICTURE_ARGS="-rd spares=$(EDEC_REV_C_DIR)/spare_cells.txt"

@@ -7,9 +7,9 @@
 #
 #   make handoff-tables HANDOFF_BUILD=build/edec_rev_b HANDOFF_SETTINGS=flow/edec_rev_b.tcl \
 #     HANDOFF_SIGNOFF=build/signoff/edec_rev_b
-#   make integration-budgets HANDOFF_LEVELS="edec_eco2 edec_metal edec_rev_b"
+#   make integration-budgets HANDOFF_LEVELS="edec_eco2 edec_metal edec_rev_b edec_rev_c"
 #
-# make handoff-all HANDOFF_LEVELS="edec_eco2 edec_metal edec_rev_b" does both
+# make handoff-all HANDOFF_LEVELS="edec_eco2 edec_metal edec_rev_b edec_rev_c" does both
 # for every level of a release run.
 
 HANDOFF_BUILD ?=
@@ -17,7 +17,7 @@ HANDOFF_SETTINGS ?=
 HANDOFF_SIGNOFF ?= build/signoff/$(notdir $(HANDOFF_BUILD))
 HANDOFF_DIR ?= build/handoff
 HANDOFF_OUT = $(HANDOFF_DIR)/$(notdir $(HANDOFF_BUILD))
-HANDOFF_LEVELS ?= edec_eco2 edec_metal
+HANDOFF_LEVELS ?= edec_eco2 edec_metal edec_rev_b edec_rev_c
 
 # The ECO levels keep the installed kit in their settings, and their timing
 # takes the updated kit's Liberty as their views do. The 1 GHz levels load
@@ -81,6 +81,7 @@ HANDOFF_ROOT ?= build
 HANDOFF_SETTINGS_edec_eco2 :=
 HANDOFF_SETTINGS_edec_metal := $(EDEC_METAL_SETTINGS)
 HANDOFF_SETTINGS_edec_rev_b := $(EDEC_REV_B_SETTINGS)
+HANDOFF_SETTINGS_edec_rev_c := $(EDEC_REV_C_SETTINGS)
 
 .PHONY: handoff-all
 handoff-all:

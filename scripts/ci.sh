@@ -62,4 +62,13 @@ make metal-mask-released-sim
 make edec-rev-b-place edec-rev-b-check-floorplan edec-rev-b-spare-reach-placed
 signoff run signoff/edec_rev_b.toml --early build/edec_rev_b/place.def -j "$jobs"
 
+# release 1.6: revision C's bench, whose cut run holds the cut-and-overflow
+# case, its flow through detailed placement at the 1.6 memory derate with the
+# floorplan check and the keep-out halo, its spare groups' reach on the placed
+# design and the constraints on it
+make rev-c-sources
+signoff run signoff/edec_rev_c.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_rev_c_bench
+make edec-rev-c-place edec-rev-c-check-floorplan edec-rev-c-spare-reach-placed
+signoff run signoff/edec_rev_c.toml --early build/edec_rev_c/place.def -j "$jobs"
+
 echo "CI PASSED"
