@@ -124,6 +124,6 @@ edec-rev-c-checks: edec-rev-c
 	$(MAKE) edec-rev-c-spare-reach-placed edec-rev-c-spare-reach edec-rev-c-spare-reach-test
 	$(MAKE) edec-rev-c-drc
 	$(MAKE) edec-rev-c-loops
-	$(MAKE) rev-c-overflow-data rev-c-cut rev-c-overflow-test rev-c-rule-test rev-c-runs
+	$(MAKE) rev-c-overflow-data rev-c-cut rev-c-overflow-test rev-c-exact-test rev-c-rule-test rev-c-runs
 	$(MAKE) edec-rev-c-memory-paths edec-rev-c-memory-paths-final
 	$(EDEC_REV_C_MAKE) picture PICTURE_ARGS="-rd spares=$(EDEC_REV_C_DIR)/spare_cells.txt"

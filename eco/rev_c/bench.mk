@@ -1,6 +1,6 @@
-# Revision C's bench: the cut run's overflow case on revision C's RTL, on the
-# fixed RTL and on faulty copies of the moved underrun check, and the
-# sign-off runs of both RTL levels with their figures compared
+# Revision C's bench: the cut run's overflow and exact cases on revision C's
+# RTL, on the fixed RTL and on faulty copies of the moved underrun check, and
+# the sign-off runs of both RTL levels with their figures compared
 
 REV_C_BENCH_DIR := build/rev_c_tb
 REV_C_DESIGN := signoff/edec_rev_c_design.json
@@ -14,17 +14,17 @@ REV_C_FIXED_BENCH_FILES := $(subst $(REV_C_SOURCES)/,$(REV_C_FIXED_SOURCES)/,$(R
 # and the fault test turns them off for one run with +verilator+noassert.
 REV_C_VERILATOR = verilator $(ECO2_VERILATOR_FLAGS) --assert
 
-.PHONY: rev-c-overflow-data rev-c-cut rev-c-overflow-test rev-c-rule-test rev-c-runs
+.PHONY: rev-c-overflow-data rev-c-cut rev-c-overflow-test rev-c-exact-test rev-c-rule-test rev-c-runs
 
-# The overflow case's data in the patched cut cases must be what the model gives.
+# The overflow and exact cases' data in the patched cut cases must be what the model gives.
 rev-c-overflow-data: $(REV_C_SOURCES)/applied eco/rev_c/gen_overflow_case.py
 	mkdir -p $(REV_C_BENCH_DIR)
 	python3 eco/rev_c/gen_overflow_case.py --model $(REV_C_SOURCES)/model --out $(REV_C_BENCH_DIR)/overflow_case.sv
 	@if python3 -c 'import sys; sys.exit(open(sys.argv[1]).read() not in open(sys.argv[2]).read())' \
 	  $(REV_C_BENCH_DIR)/overflow_case.sv $(REV_C_SOURCES)/tb/edec_tb_cut_cases.sv; then \
-	  echo "overflow case data: as the model gives it"; \
+	  echo "overflow and exact case data: as the model gives it"; \
 	else \
-	  echo "overflow case data: $(REV_C_SOURCES)/tb/edec_tb_cut_cases.sv does not hold $(REV_C_BENCH_DIR)/overflow_case.sv"; exit 1; \
+	  echo "overflow and exact case data: $(REV_C_SOURCES)/tb/edec_tb_cut_cases.sv does not hold $(REV_C_BENCH_DIR)/overflow_case.sv"; exit 1; \
 	fi
 
 $(REV_C_FIXED_SOURCES)/applied: $(METAL_SOURCES)/applied eco/rev_c/tb.patch
@@ -64,6 +64,13 @@ rev-c-overflow-test: $(REV_C_BENCH_DIR)/rev_c/obj/bench $(REV_C_BENCH_DIR)/fixed
 	$(REV_C_TEST_ENV) eco/rev_c/test_overflow_case.sh $(REV_C_SOURCES) $(REV_C_BENCH_DIR)/rev_c/obj/bench \
 	  $(REV_C_FIXED_SOURCES) $(REV_C_BENCH_DIR)/fixed/obj/bench $(REV_C_BENCH_DIR)/overflow_test \
 	  2>&1 | tee $(REV_C_BENCH_DIR)/overflow_test.log
+
+# The sign-off mutant draw's survivor, bit 1 of lane 2's extra-bit count
+# inverted in the room comparison, fails the exact case
+rev-c-exact-test: $(REV_C_BENCH_DIR)/rev_c/obj/bench $(REV_C_BENCH_DIR)/fixed/obj/bench eco/rev_c/test_exact_case.sh
+	$(REV_C_TEST_ENV) eco/rev_c/test_exact_case.sh $(REV_C_SOURCES) $(REV_C_BENCH_DIR)/rev_c/obj/bench \
+	  $(REV_C_FIXED_SOURCES) $(REV_C_BENCH_DIR)/fixed/obj/bench $(REV_C_BENCH_DIR)/exact_test \
+	  2>&1 | tee $(REV_C_BENCH_DIR)/exact_test.log
 
 # DR-31's assertion fires on two faulty copies of the moved check
 rev-c-rule-test: $(REV_C_SOURCES)/applied eco/rev_c/test_underrun_rule.sh eco/rev_c/run_bench.sh

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the packets and expected tokens of the cut run's overflow case, which eco/rev_c/tb.patch adds to edec_tb_cut_cases.sv."""
+"""Writes the packets and expected tokens of the cut run's overflow and exact cases, which eco/rev_c/tb.patch adds to edec_tb_cut_cases.sv."""
 
 import argparse
 import os
@@ -16,7 +16,7 @@ arguments = parser.parse_args()
 sys.path.insert(0, os.path.abspath(arguments.model))
 
 from edec_model import (  # noqa: E402
-    END_CONTEXT, STATUS_CONTEXT, TYPE_TABLE, VALUE_OVERFLOW, ClusterSpec, Config, GroupEncoder, Model,
+    END_CONTEXT, STATUS_CONTEXT, TYPE_TABLE, UNDERRUN, VALUE_OVERFLOW, ClusterSpec, Config, GroupEncoder, Model,
     TableSpec, decode_group, parse_table)
 from gen_cases import config_header, group_header  # noqa: E402
 
@@ -126,6 +126,91 @@ def case_overflow():
     return parts, tokens
 
 
+# Exact case: per lane, the extra-bit counts of the last tokens of its four
+# groups and the bits that each group's data hold past that token's end. A
+# group one bit short must end with code 3. Bit 1 of the count is clear in
+# the first and last groups and set in the middle two.
+EXACT_EXTRA = [[1, 3, 2, 0], [9, 10, 11, 8], [29, 30, 31, 28], [20, 23, 22, 21]]
+EXACT_LEFT = [0, 0, -1, 1]
+EXACT_WORDS = [2, 1, 2, 1]
+
+# Hybrid split 0: token 0 is 0, and token t from 1 on carries t - 1 extra
+# bits, so every count up to 31 is reachable without an overflow.
+EXACT_CONFIG = Config(0)
+
+
+def exact_cluster():
+    """Fillers 0 and 1 on 2 and 3 bits, tokens 2 to 10 on 5 and 11 to 32 on 6."""
+    lengths = {0: 2, 1: 3}
+    lengths.update({token: 5 for token in range(2, 11)})
+    lengths.update({token: 6 for token in range(11, 33)})
+    return ClusterSpec(EXACT_CONFIG, "complex", 33, lengths=lengths)
+
+
+def exact_group(table, extra_bits, left, word_count):
+    """A group whose last value carries extra_bits extra bits, with the
+    topmost of them set, and whose data end left bits after that value."""
+    spec = table.clusters[0]
+    last = 1 << extra_bits | (0x5555_5555 & ((1 << extra_bits) - 1))
+    if extra_bits:
+        last |= 1 << (extra_bits - 1)
+    token, _, bits = EXACT_CONFIG.encode(last)
+    assert bits == extra_bits and EXACT_CONFIG.fits(token)
+    filler = 64 * word_count - left - spec.codes[token][1] - extra_bits
+    threes = filler % 2 + 2 * (filler // 16)
+    twos = (filler - 3 * threes) // 2
+    assert twos >= 0 and 2 * twos + 3 * threes == filler
+    fillers = [0] * twos
+    for index in range(threes):
+        fillers.insert(3 * index + 1, 1)
+    encoder = GroupEncoder(table, 0)
+    for value in fillers + [last]:
+        encoder.value(value)
+    assert encoder.writer.position == 64 * word_count - left
+    if left < 0:
+        words, sent = encoder.cut(word_count)
+        assert sent == len(encoder.values) - 1
+    else:
+        words = encoder.words()
+    assert len(words) == word_count
+    return encoder, words
+
+
+def case_exact():
+    """Every lane decodes four whole groups, each ending on a token whose
+    extra bits end exactly at the end of the data, 1 bit before it or 1 bit
+    past it."""
+    assert all((row[index] >> 1 & 1) == (index in (1, 2)) for row in EXACT_EXTRA for index in range(4))
+    table = TableSpec([exact_cluster()], [0])
+    parts = [[SETUP] + table_packet(table)]
+    groups = []
+    for index in range(len(EXACT_LEFT)):
+        for lane in range(4):
+            encoder, words = exact_group(table, EXACT_EXTRA[lane][index], EXACT_LEFT[index], EXACT_WORDS[index])
+            parts[0] += [group_header(lane, 1, 1, len(words), 0, len(encoder.values))] + words
+            groups.append((lane, index, encoder))
+    tokens = Model(level=LEVEL).run(parts[0])
+
+    # the model's verdict on each group
+    for lane in range(4):
+        sent = [(context, value) for stream, context, value in tokens if stream == lane and context < END_CONTEXT]
+        markers = [value for stream, context, value in tokens if stream == lane and context == END_CONTEXT]
+        want_sent = []
+        want_markers = []
+        for _, index, encoder in (group for group in groups if group[0] == lane):
+            if EXACT_LEFT[index] < 0:
+                want_sent += encoder.values[:-1]
+                want_markers.append(1 << 31 | len(encoder.values) - 1)
+            else:
+                want_sent += encoder.values
+                want_markers.append(len(encoder.values))
+        assert sent == want_sent and markers == want_markers
+    short = EXACT_LEFT.count(-1)
+    assert sorted(value for _, context, value in tokens if context == STATUS_CONTEXT) == \
+        sorted(status(UNDERRUN, lane) for lane in range(4) for _ in range(short))
+    return parts, tokens
+
+
 def sv_array(kind, name, values, width, per_line):
     lines = [f"  localparam {kind} {name} [{len(values)}] = '{{"]
     digits = (width + 3) // 4
@@ -136,21 +221,35 @@ def sv_array(kind, name, values, width, per_line):
     return lines
 
 
-def main():
-    parts, tokens = case_overflow()
+def case_lines(name, title, parts, tokens):
     words = [word for part in parts for word in part]
-    starts = [0, len(parts[0]), len(words)]
+    starts = [0]
+    for part in parts:
+        starts.append(starts[-1] + len(part))
     packed = [stream << 40 | context << 32 | value for stream, context, value in tokens]
-    lines = ["  // overflow: generated by eco/rev_c/gen_overflow_case.py from the revision C model, do not edit",
+    lines = [f"  // {name}: generated by eco/rev_c/gen_overflow_case.py from the revision C model, do not edit",
              f"  // {len(words)} words in {len(parts)} parts, {len(tokens)} tokens"]
-    lines += sv_array("int", "OverflowPartStart", starts, 32, 8)
-    lines += sv_array("logic [63:0]", "OverflowWords", words, 64, 4)
-    lines += sv_array("logic [43:0]", "OverflowTokens", packed, 44, 4)
+    lines += sv_array("int", f"{title}PartStart", starts, 32, 8)
+    lines += sv_array("logic [63:0]", f"{title}Words", words, 64, 4)
+    lines += sv_array("logic [43:0]", f"{title}Tokens", packed, 44, 4)
+    lines.append("")
+    print(f"{name}: {len(words)} words, parts at {starts}, {len(tokens)} tokens, status words "
+          f"{[f'{value:08x}' for _, context, value in tokens if context == STATUS_CONTEXT]}")
+    return lines
+
+
+def main():
+    lines = case_lines("overflow", "Overflow", *case_overflow())
+    lines += case_lines("exact", "Exact", *case_exact())
+    lines.append("  // exact: extra-bit counts of each lane's last tokens, and the bits left after them")
+    lines.append("  localparam int ExactExtraBits [4][4] = '{")
+    lines += [f"    '{{{', '.join(str(count) for count in row)}}}{',' if lane < 3 else ''}"
+              for lane, row in enumerate(EXACT_EXTRA)]
+    lines.append("  };")
+    lines.append(f"  localparam int ExactBitsLeft [4] = '{{{', '.join(str(left) for left in EXACT_LEFT)}}};")
     lines.append("")
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"overflow: {len(words)} words, parts at {starts}, {len(tokens)} tokens, status words "
-          f"{[f'{value:08x}' for _, context, value in tokens if context == STATUS_CONTEXT]}")
 
 
 if __name__ == "__main__":
