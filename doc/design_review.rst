@@ -38,6 +38,12 @@ run records, with no run) gave DR-21 to DR-25, and a reading of the release
 1.5 plan against the released flow and its records gave DR-26 to DR-28. They
 are covered by the level's flow, its checks and its sign-off run.
 
+Release 1.6 (revision C of the 1 GHz base, timed with the memories derated
+1.6 at SS, level ``edec_rev_c``) brought DR-29 to DR-31, from a reading of
+the release 1.6 plan against the requirements, the released project and the
+kit's Liberty. They are covered by the level's sign-off run at its own
+constraints, its bench patch's case and the lane's assertions.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -473,3 +479,43 @@ are covered by the level's flow, its checks and its sign-off run.
      - the spare check's list (``make edec-rev-b-spare-reach``) and its
        failing case of a spare flop stitched away from its leaf
        (``runs/spare_leaf.rst``)
+   * - DR-29
+     - The plan's memory derate of 1.5 was below the kit's figures that it
+       claimed to cover: the regular-Vt flop reaches 1.585 over its table,
+       and the SRAM-threshold flop, the nearest cell to a macro's bit cells,
+       takes 1.52 to 1.56 at the middle of its table and up to 1.65. At a
+       factor that covers them the symbol leg was 67.9 ps short and the
+       compare leg 44.8 ps, beyond what the descriptor advance can pay.
+     - high
+     - The factor is 1.6 on clock-to-output and setup, derived in the plan
+       from the Liberty (``scripts/memory_derate.py``). The symbol leg loses
+       its sum and compare, the symbol memory's advance falls from 40 to
+       25 ps and the descriptors' rises from 90 to 100 ps. The factor is
+       not lowered.
+     - revision C's sign-off at its own constraints; the memory paths by leg
+       (``make edec-rev-c-memory-paths``, ``runs/revision_c_closure.rst``);
+       every handed database's budget rows at 1.6
+       (``doc/integration_budgets.rst``)
+   * - DR-30
+     - A code-length check formed in COMPARE sees a cut entry's 64 bits
+       still counted, so a group cut with 5 bits left whose cut entry
+       completes a 9-bit code of an overflowing token ends with the
+       overflow's code 4 instead of the cut's code 8.
+     - medium
+     - Both parts of the moved check are formed in SYMBOL from the window
+       count of that cycle, which the released SYMBOL check sees, and the
+       code past the end still wins over an overflow.
+     - the cut run's ``overflow`` case from revision C's bench patch, which
+       fails with code 4 on the check formed in COMPARE (``make
+       rev-c-overflow-test``)
+   * - DR-31
+     - No named check could see a fault in the moved logic: CI ran benches
+       on the released sources only, no locked cut case has an overflow,
+       equivalence compares revision C with its own RTL, and the mutant draw
+       cannot be aimed at a dozen lines.
+     - medium
+     - Two assertions in the lane compare the moved flag with the released
+       rule in every VALUE cycle, the overflow case joins the cut run, and
+       CI runs revision C's bench.
+     - the assertion firing on two faulty copies of the moved check (``make
+       rev-c-rule-test``); revision C's bench in ``scripts/ci.sh``

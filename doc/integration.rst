@@ -196,8 +196,45 @@ Chip                           Database
 900 MHz, release 1.2 function  ``edec_eco2`` (keeps DR-15, setup +18.1 ps)
 1 GHz, base masks committed    ``edec_metal`` (hold +2.6 ps at TT, under the
                                chip's 4 to 6 ps)
-1 GHz, new masks               ``edec_rev_b``
+1 GHz, new masks               ``edec_rev_b``, superseded by ``edec_rev_c``
+                               (`Revision C`_)
 ============================== ==================================================
+
+Revision C
+----------
+
+Release 1.6 adds ``edec_rev_c`` (``build/edec_rev_c/``), revision C of the
+1 GHz base. It is built as ``edec_rev_b`` is, with the same spare groups,
+keep-out halo and hold goal, and drops into the same slot (sign-off's frozen
+check against ``edec_metal``'s ports, pins, order and outline). It differs in
+two ways. Its constraints time the SRAMs' clock-to-output and setup 1.6 times
+their typical view at every corner, where the earlier levels allow 10%, so
+the block keeps its setup if the memories turn out as slow at SS as the
+kit's SRAM-threshold flop is (the plan, section "Memory derate of revision
+C"). And the lane's underrun check no longer sums the code length and the
+extra-bit count from the symbol memory's read data, so the lane's function
+at the ports, its token loop and every cycle count are unchanged while the
+memory paths are shorter. Its memory clocks differ too: the symbol memories
+are clocked about 25 ps ahead of their lanes' registers instead of 40, and
+the descriptor memories about 100 ps instead of 90 (66 to 111 ps as built).
+Its clock table at SS, TT and FF is in the `clock and memory tables of the
+handed databases <integration_budgets.rst>`__.
+
+Which database to take:
+
+============================== ==================================================
+Chip                           Database
+============================== ==================================================
+900 MHz, release 1.2 function  ``edec_eco2`` (keeps DR-15, setup +18.1 ps)
+1 GHz, base masks committed    ``edec_metal`` (hold +2.6 ps at TT, under the
+                               chip's 4 to 6 ps, and memory paths 51.9 ps
+                               short at the 1.6 derate)
+1 GHz, new masks               ``edec_rev_c``
+============================== ==================================================
+
+``edec_rev_b`` is superseded by ``edec_rev_c``. It stays buildable and
+signed off at its own limits, but at the 1.6 derate its symbol memory's read
+data misses by 67.9 ps, so a new chip should not take it.
 
 Copies and placement
 --------------------
@@ -397,8 +434,13 @@ the symbol and history memories' read data leave 57.1 ps, which is the block's
 worst path, and with the memories scaled by the cells' SS-to-TT ratio of 1.41
 in place of the 10% derate that path misses by 10.9 ps. On ``edec_rev_b`` the
 same read data leave 41.1 ps, and at the cells' ratio of 1.416 the path
-misses by 27.8 ps. A chip that takes either 1 GHz database should have its
-memory paths timed again once the memories have a real SS view.
+misses by 27.8 ps. At revision C's derate of 1.6, the worst memory path
+misses by 13.1 ps on ``edec_eco2`` (its descriptor memories' read data into
+the symbol memory's address), by 51.9 ps on ``edec_metal`` and by 67.9 ps on
+``edec_rev_b``, and keeps +36.6 ps on ``edec_rev_c``, whose constraints set
+that derate. A chip
+that takes any 1 GHz database should have its memory paths timed again once
+the memories have a real SS view.
 
 The IR analysis is judged at TT (0.7 V). It feeds each rail from bumps on a
 50 um pitch, in the block's coordinates VDD at (25 + 50 i, 25 + 50 j) um and

@@ -117,6 +117,50 @@ which read ``edec_eco2``'s figures on release 1.2's clean release run or on a
 build of release 1.2's flow with the same final DEF. Its port-register skew
 for ``edec_eco2`` is the baseline's row above.
 
+Release 1.6
+-----------
+
+Release 1.6 (record ``runs/release_1_6.rst``) adds revision C of the 1 GHz
+base, level ``edec_rev_c``, built as ``edec_rev_b`` is and timed with the
+SRAMs' clock-to-output and setup 1.6 times their typical view at every
+corner (the plan, section "Memory derate of revision C"). At that derate
+revision B's symbol memory misses by 67.9 ps. Revision C closes it at the
+cause:
+
+* The lane's underrun check no longer sums the code length and the
+  extra-bit count from the symbol memory's read data. The code length's part
+  and the room it leaves are registered in SYMBOL, the registered extra-bit
+  count is compared in VALUE, and a token's consumed bits are summed there
+  (``eco/rev_c/rtl.patch``). The function at the ports, the four-cycle token
+  loop and every cycle count of the benches are unchanged.
+* The symbol memories are clocked 25 ps ahead of their lanes' registers
+  instead of 40, and the descriptor memories 100 ps instead of 90
+  (``runs/revision_c_closure.rst``).
+* Synthesis keeps the 1 GHz grade's constraints, because it cannot see the
+  memories' clock advances, and layout repairs to the 1.6 derate.
+* Two assertions in the lane compare the moved check with the released rule
+  in every VALUE cycle, and the bench patch adds an overflow case to the cut
+  run (DR-30, DR-31).
+
+Every released level keeps its sources, settings and constraints, and the
+new flow settings (``synth_sdc`` and revision C's constraint files) are off
+for them.
+
+Closed with release 1.6: DR-29 to DR-31; the level with its sign-off at the
+revision C limits and its own constraints, its own checks and hand-off
+views; every handed database's memory slack at the 1.6 derate
+(``doc/integration_budgets.rst``).
+
+Open with release 1.6:
+
+* The memory figures stay estimates, and the derate does not cover the
+  SRAM-threshold flop's table corners (up to 1.648).
+* ``edec_metal`` misses by 51.9 ps at the 1.6 derate and keeps its +2.6 ps
+  of hold at TT; ``edec_rev_b``, now superseded, misses by 67.9 ps.
+* The assertions and the benches stand in for a proof of revision C's lane
+  against the fixed RTL, which the combinational proof cannot give for a
+  sequential change.
+
 Release 1.5
 -----------
 
