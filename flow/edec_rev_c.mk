@@ -72,6 +72,22 @@ rev_c_memory_paths = MEMPATH_SYMBOL_ENDS="$(REV_C_SYMBOL_ENDS)" MEMPATH_DATABASE
   $(call layout_level,$(EDEC_REV_C_DIR)) scripts/memory_paths.tcl > $(EDEC_REV_C_DIR)/memory_paths_$(3).log 2>&1 \
   || { tail -5 $(EDEC_REV_C_DIR)/memory_paths_$(3).log; exit 1; }; cat $(EDEC_REV_C_DIR)/memory_paths_$(3).txt
 
+# The report must stop on a register that the lane no longer has (revision
+# B's token_underrun) and on a database that is not there.
+.PHONY: edec-rev-c-memory-paths-test
+edec-rev-c-memory-paths-test:
+	if MEMPATH_SYMBOL_ENDS=token_underrun MEMPATH_DATABASE=$(EDEC_REV_C_DIR)/global_route.odb MEMPATH_PARASITICS=global_route \
+	    MEMPATH_OUT=$(EDEC_REV_C_DIR)/memory_paths_test.txt LEVEL_SETTINGS=$(EDEC_REV_C_SETTINGS) \
+	    $(call layout_level,$(EDEC_REV_C_DIR)) scripts/memory_paths.tcl > $(EDEC_REV_C_DIR)/memory_paths_test.log 2>&1; then \
+	  echo "TEST FAILED: the report passed a register that is not there"; exit 1; fi
+	grep -m1 "^ERROR: no register" $(EDEC_REV_C_DIR)/memory_paths_test.log
+	if MEMPATH_DATABASE=$(EDEC_REV_C_DIR)/none.odb MEMPATH_PARASITICS=placement \
+	    MEMPATH_OUT=$(EDEC_REV_C_DIR)/memory_paths_test.txt LEVEL_SETTINGS=$(EDEC_REV_C_SETTINGS) \
+	    $(call layout_level,$(EDEC_REV_C_DIR)) scripts/memory_paths.tcl > $(EDEC_REV_C_DIR)/memory_paths_test.log 2>&1; then \
+	  echo "TEST FAILED: the report passed a missing database"; exit 1; fi
+	grep -m1 "^ERROR: .* is missing" $(EDEC_REV_C_DIR)/memory_paths_test.log
+	echo "MEMORY PATHS TEST PASSED"
+
 .PHONY: edec-rev-c-memory-paths edec-rev-c-memory-paths-final
 edec-rev-c-memory-paths:
 	$(call rev_c_memory_paths,place.odb,placement,place)
@@ -125,5 +141,5 @@ edec-rev-c-checks: edec-rev-c
 	$(MAKE) edec-rev-c-drc
 	$(MAKE) edec-rev-c-loops
 	$(MAKE) rev-c-overflow-data rev-c-cut rev-c-overflow-test rev-c-exact-test rev-c-rule-test rev-c-runs
-	$(MAKE) edec-rev-c-memory-paths edec-rev-c-memory-paths-final
+	$(MAKE) edec-rev-c-memory-paths edec-rev-c-memory-paths-final edec-rev-c-memory-paths-test
 	$(EDEC_REV_C_MAKE) picture PICTURE_ARGS="-rd spares=$(EDEC_REV_C_DIR)/spare_cells.txt"

@@ -27,7 +27,13 @@ pass, or after detailed routing where the build had no pass yet
 (``routed_hold_pass.rst``); the DRC column there is the router's check of
 the whole layout. Its sign-off rows give hold at FF, its worst corner. Its first sign-off run
 failed the record check alone, for want of a recorded row; the recorded run
-passed.
+passed. The edec_rev_c rows are timed with the SRAMs derated 1.6 (its own
+constraints): before its sign-off our own estimate or extraction at SS, and
+hold at FF after the routed hold pass (``revision_c_closure.rst``). Its
+first recorded sign-off run had the bench before the exact case, and the
+second the released bench. The three ``tables`` rows are the sign-off runs
+of the released databases that the clock and memory tables were generated
+from before the release run.
 
 =============================== ============ ============= ============ ====== ========= ===== ======Run                             Stage        core_clk WNS  fab_clk WNS  TNS    Hold      Overf DRC   Area (um2)
 =============================== ============ ============= ============ ====== ========= ===== =============
@@ -105,6 +111,16 @@ release 1.5, edec_1g (clean)    sign-off     +74.3 ps      pass         0      +
 release 1.5, edec_spare (clean) sign-off     +57.1 ps      pass         0      +2.6 ps   0     0     29,758
 release 1.5, edec_metal (clean) sign-off     +57.1 ps      pass         0      +2.6 ps   0     0     29,758
 release 1.5, edec_rev_b (clean) sign-off     +41.3 ps      pass         0      +7.9 ps   0     0     29,691
+edec_rev_c trial, fixed RTL     global route -0.9 ps       n/a          n/a    n/a       0     n/a   29,681
+edec_rev_c lane patch           global route +6.3 ps       n/a          0      n/a       0     n/a   29,604
+edec_rev_c lane patch           final        +12.3 ps      +223.3 ps    0      +10.3 ps  0     n/a   29,604
+edec_rev_c memory clocks        global route +27.8 ps      n/a          0      n/a       0     n/a   29,655
+edec_rev_c memory clocks        final        +27.5 ps      +219.9 ps    0      +9.2 ps   0     0     29,655
+edec_rev_c sign-off, recorded   sign-off     +35.9 ps      pass         0      +8.1 ps   0     0     29,655
+edec_rev_c exact case, recorded sign-off     +35.9 ps      pass         0      +8.1 ps   0     0     29,655
+edec_eco2 sign-off, tables      sign-off     +18.1 ps      pass         0      +9.8 ps   0     0     29,621
+edec_metal sign-off, tables     sign-off     +57.1 ps      pass         0      +2.6 ps   0     0     29,758
+edec_rev_b sign-off, tables     sign-off     +41.3 ps      pass         0      +7.9 ps   0     0     29,691
 =============================== ============ ============= ============ ====== ========= ===== =============
 
 Records
@@ -186,5 +202,7 @@ Records
   databases.
 * ``release_1_5.rst``: release 1.5, revision B of the 1 GHz base, with the
   before-and-after table and the clean release run.
+* ``revision_c_closure.rst``: the trial at the 1.6 memory derate, the lane
+  patch and the memory clocks of edec_rev_c, with the memory paths by leg.
 * ``signoff.csv``: the figures of the latest recorded runs of the levels,
   written by the sign-off command.

@@ -89,6 +89,21 @@ edec_rev_b,setup_slack_ns,0.041314
 edec_rev_b,synth_cells,51759
 edec_rev_b,timed_endpoints,57276
 edec_rev_b,wire_length_um,527977
+edec_rev_c,bench_cycles,18391
+edec_rev_c,bench_tokens_per_cycle,0.965
+edec_rev_c,cell_area_um2,8779.22
+edec_rev_c,core_area_um2,53561.1
+edec_rev_c,die_area_um2,54586.1
+edec_rev_c,excepted_endpoints,436
+edec_rev_c,exceptions,8
+edec_rev_c,hold_slack_ns,0.008104
+edec_rev_c,max_delays_ns,11
+edec_rev_c,period_ns,1
+edec_rev_c,power_mw,135.515
+edec_rev_c,setup_slack_ns,0.035874
+edec_rev_c,synth_cells,51433
+edec_rev_c,timed_endpoints,57324
+edec_rev_c,wire_length_um,521588
 edec_spare,bench_cycles,18391
 edec_spare,bench_tokens_per_cycle,0.965
 edec_spare,cell_area_um2,8882.34
