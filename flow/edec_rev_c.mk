@@ -113,8 +113,9 @@ edec-rev-c-spare-reach-test:
 	  scripts/test_spare_reach.sh $(EDEC_REV_C_DIR)/final.def $(EDEC_REV_C_DIR)/spare_cells.txt \
 	  $(EDEC_REV_C_DIR)/restitch_chains.txt $(EDEC_REV_C_DIR)/spare_reach_test
 
-# The error mask cases on the final netlist, with revision C's bench
-rev_c_netlist_bench = $(SIMULATE_GATES_TOP) edec_tb $(ECO2_BENCH_MODELS) $(CELL_MODELS) $(1) $(REV_C_TB_FILES)
+# The error mask cases on the final netlist, with revision C's bench and the
+# cell models of its own build
+rev_c_netlist_bench = $(SIMULATE_GATES_TOP) edec_tb $(ECO2_BENCH_MODELS) $(EDEC_REV_C_DIR)/cell_models.v $(1) $(REV_C_TB_FILES)
 
 # The level's own checks after its sign-off run, as edec_rev_b's: the
 # floorplan with the keep-out halo and its bad-input test, the clock report
