@@ -121,6 +121,14 @@ edec_rev_c exact case, recorded sign-off     +35.9 ps      pass         0      +
 edec_eco2 sign-off, tables      sign-off     +18.1 ps      pass         0      +9.8 ps   0     0     29,621
 edec_metal sign-off, tables     sign-off     +57.1 ps      pass         0      +2.6 ps   0     0     29,758
 edec_rev_b sign-off, tables     sign-off     +41.3 ps      pass         0      +7.9 ps   0     0     29,691
+release 1.6, edec (clean)       sign-off     +109.5 ps     pass         0      +8.5 ps   0     0     29,575
+release 1.6, edec_eco (clean)   sign-off     +103.4 ps     pass         0      +9.7 ps   0     0     29,576
+release 1.6, edec_eco2 (clean)  sign-off     +18.1 ps      pass         0      +9.8 ps   0     0     29,621
+release 1.6, edec_1g (clean)    sign-off     +74.3 ps      pass         0      +9.6 ps   0     0     29,620
+release 1.6, edec_spare (clean) sign-off     +57.1 ps      pass         0      +2.6 ps   0     0     29,758
+release 1.6, edec_metal (clean) sign-off     +57.1 ps      pass         0      +2.6 ps   0     0     29,758
+release 1.6, edec_rev_b (clean) sign-off     +41.3 ps      pass         0      +7.9 ps   0     0     29,691
+release 1.6, edec_rev_c (clean) sign-off     +35.9 ps      pass         0      +8.1 ps   0     0     29,655
 =============================== ============ ============= ============ ====== ========= ===== =============
 
 Records
@@ -204,5 +212,7 @@ Records
   before-and-after table and the clean release run.
 * ``revision_c_closure.rst``: the trial at the 1.6 memory derate, the lane
   patch and the memory clocks of edec_rev_c, with the memory paths by leg.
+* ``release_1_6.rst``: release 1.6, revision C of the 1 GHz base, with the
+  before-and-after table and the clean release run.
 * ``signoff.csv``: the figures of the latest recorded runs of the levels,
   written by the sign-off command.
