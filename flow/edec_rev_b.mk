@@ -76,6 +76,16 @@ edec-rev-b-loops: edec-rev-b $(KIT_UPDATE_DIR)/setRC.tcl scripts/eco_loops.tcl
 	    $(call layout_level,$(EDEC_REV_B_LOOPS_DIR)) scripts/eco_loops.tcl 2>&1 | tee $(EDEC_REV_B_LOOPS_DIR)/$$check.log; \
 	done
 
+# The error mask cases on the final netlist, with the fixed RTL's bench and
+# the cell models of the level's own build
+rev_b_netlist_bench = $(SIMULATE_GATES_TOP) edec_tb $(ECO2_BENCH_MODELS) $(EDEC_REV_B_DIR)/cell_models.v $(1) $(METAL_TB_FILES)
+
+.PHONY: edec-rev-b-mask-netlist
+edec-rev-b-mask-netlist:
+	$(MAKE) $(EDEC_REV_B_DIR)/cell_models.v BUILD_DIR=$(EDEC_REV_B_DIR)/scan_sim CELL_MODELS=$(EDEC_REV_B_DIR)/cell_models.v
+	BENCH="$(call rev_b_netlist_bench,$(EDEC_REV_B_DIR)/final_sim.v)" CELL_MODELS=$(EDEC_REV_B_DIR)/cell_models.v \
+	  eco/metal/run_mask_cases.sh $(EDEC_REV_B_DIR)/mask_netlist $(METAL_MASK_FIXED)
+
 # The level's own checks after its sign-off run: the floorplan on the placed
 # and final layout with the keep-out halo, and its test on rows that reach
 # the keep-out's edge, the clock report at three
@@ -93,8 +103,7 @@ edec-rev-b-checks: edec-rev-b
 	  SCAN_NETLIST=$(EDEC_REV_B_DIR)/final_sim.v SCAN_CHAINS=$(EDEC_REV_B_DIR)/restitch_chains.txt
 	$(MAKE) reset-sim BUILD_DIR=$(EDEC_REV_B_DIR)/reset_netlist RTL_FILES="$(EDEC_REV_B_DIR)/cell_models.v $(EDEC_REV_B_DIR)/final_sim.v" \
 	  SIMULATE_TOP="$(SIMULATE_GATES_TOP)" RESET_SIM_ARGS=+stitched
-	BENCH="$(call metal_netlist_bench,$(EDEC_REV_B_DIR)/final_sim.v)" CELL_MODELS=$(EDEC_REV_B_DIR)/cell_models.v \
-	  eco/metal/run_mask_cases.sh $(EDEC_REV_B_DIR)/mask_netlist $(METAL_MASK_FIXED)
+	$(MAKE) edec-rev-b-mask-netlist
 	python3 scripts/constant_cells.py $(EDEC_REV_B_DIR)/final.v --spares spare_ | tee $(EDEC_REV_B_DIR)/constant_cells.txt
 	$(MAKE) edec-rev-b-spare-reach-placed edec-rev-b-spare-reach edec-rev-b-spare-reach-test
 	$(MAKE) edec-rev-b-drc hold-route-stop-test
