@@ -18,8 +18,22 @@ else \
 fi
 endef
 
+# The bench passes a +case name that it does not know without running any
+# case, so a run of one case counts only if its log shows the case loaded
+# and, on a pass, the case passing: $(1) log, $(2) case
+eco2_case_ran = grep -qF "  case $(2): " $(1) && { ! grep -q '^BENCH PASS' $(1) || grep -qF "  case $(2) passes" $(1); }
+
+# verdict of a run of one case: $(1) log, $(2) case, $(3) run
+define eco2_case_verdict
+$(call eco2_case_ran,$(1),$(2)) || { \
+  grep -m1 'BENCH' $(1) || echo "no verdict in $(1)"; \
+  echo "$(3): FAIL, case $(2) did not run (log $(1))"; exit 1; \
+}; \
+$(call eco2_verdict,$(1),$(3))
+endef
+
 .PHONY: eco2-cut-cases eco2-fault-released eco2-fault-released-sim eco2-fault-test eco2-fault-sweep \
-  eco2-cut eco2-cut-sim eco2-cut-released eco2-cut-test
+  eco2-cut eco2-cut-sim eco2-cut-released eco2-cut-test eco2-cut-name-test
 
 ECO2_PATCHED_DIR := build/eco2/patched
 ECO2_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
@@ -39,14 +53,14 @@ $(ECO2_RELEASED_DIR)/obj/bench: $(ECO2_SOURCES)/applied $(RTL_FILES) $(ECO2_BENC
 eco2-fault-released: $(ECO2_RELEASED_DIR)/obj/bench
 	$< +verilator+seed+1 $(call ECO2_CUT_ARGS,fault) > $(ECO2_RELEASED_DIR)/fault.log 2>&1 || true
 	grep -E '^ +[0-9.]+ ns |^fault case|^  |BENCH' $(ECO2_RELEASED_DIR)/fault.log || true
-	@$(call eco2_verdict,$(ECO2_RELEASED_DIR)/fault.log,fault case on the released RTL in Verilator)
+	@$(call eco2_case_verdict,$(ECO2_RELEASED_DIR)/fault.log,fault,fault case on the released RTL in Verilator)
 
 eco2-fault-released-sim: $(ECO2_SOURCES)/applied $(RTL_FILES)
 	mkdir -p $(ECO2_RELEASED_DIR)
 	$(SIMULATE_TOP) edec_tb $(ECO2_BENCH_MODELS) $(RTL_FILES) $(ECO2_CUT_BENCH) $(call ECO2_CUT_ARGS,fault) \
 	  > $(ECO2_RELEASED_DIR)/fault_sim.log 2>&1 || true
 	grep -E '^fault case|BENCH' $(ECO2_RELEASED_DIR)/fault_sim.log || true
-	@$(call eco2_verdict,$(ECO2_RELEASED_DIR)/fault_sim.log,fault case on the released RTL in the simulator)
+	@$(call eco2_case_verdict,$(ECO2_RELEASED_DIR)/fault_sim.log,fault,fault case on the released RTL in the simulator)
 
 # Each check of the fault case fails once on a broken copy of the bench.
 eco2-fault-test: $(ECO2_SOURCES)/applied $(RTL_FILES) eco/test_cut_fault.sh eco/gen_cut_cases.py
@@ -66,7 +80,9 @@ eco2-fault-sweep: $(ECO2_RELEASED_DIR)/obj/bench
 	  log=$(ECO2_RELEASED_DIR)/sweep/period$$period-pulse$$pulse-wait$$wait.log; \
 	  $< +verilator+seed+1 +test=cut +case=fault +seed=1 +period_ns=$$period +reset_pulse=$$pulse \
 	    +reset_wait=$$wait > $$log 2>&1 || true; \
-	  echo "$$period $$pulse $$wait $$(grep -m1 'BENCH' $$log || echo 'no verdict')" >> $(ECO2_RELEASED_DIR)/sweep.txt; \
+	  if $(call eco2_case_ran,$$log,fault); then verdict=$$(grep -m1 'BENCH' $$log || echo 'no verdict'); \
+	  else verdict="case fault did not run"; fi; \
+	  echo "$$period $$pulse $$wait $$verdict" >> $(ECO2_RELEASED_DIR)/sweep.txt; \
 	done; done; done
 	echo "fault case sweep: $$(grep -c 'BENCH PASS' $(ECO2_RELEASED_DIR)/sweep.txt) of $$(wc -l < $(ECO2_RELEASED_DIR)/sweep.txt) runs pass"
 	! grep -v 'BENCH PASS' $(ECO2_RELEASED_DIR)/sweep.txt
@@ -80,7 +96,10 @@ eco2-cut-released: $(ECO2_RELEASED_DIR)/obj/bench
 	rm -f $(ECO2_RELEASED_DIR)/cut.txt
 	for case in $(ECO2_CUT_CASES); do \
 	  $< +verilator+seed+1 $(call ECO2_CUT_ARGS,$$case) > $(ECO2_RELEASED_DIR)/cut_$$case.log 2>&1 || true; \
-	  echo "$$case: $$(grep -m1 'BENCH' $(ECO2_RELEASED_DIR)/cut_$$case.log || echo 'no verdict')" >> $(ECO2_RELEASED_DIR)/cut.txt; \
+	  if $(call eco2_case_ran,$(ECO2_RELEASED_DIR)/cut_$$case.log,$$case); then \
+	    verdict=$$(grep -m1 'BENCH' $(ECO2_RELEASED_DIR)/cut_$$case.log || echo 'no verdict'); \
+	  else verdict="case $$case did not run"; fi; \
+	  echo "$$case: $$verdict" >> $(ECO2_RELEASED_DIR)/cut.txt; \
 	done
 	cat $(ECO2_RELEASED_DIR)/cut.txt
 	echo "cut cases on the released RTL: $$(grep -cE 'BENCH FAIL .*reached the input at cycle [0-9]+ with' $(ECO2_RELEASED_DIR)/cut.txt) of $(words $(ECO2_CUT_CASES)) fail behind a barrier that found groups open"
@@ -114,3 +133,16 @@ eco2-cut-sim: $(ECO2_SOURCES)/applied
 eco2-cut-test: $(ECO2_SOURCES)/applied eco/test_cut_cases.sh
 	SIMULATE="$(SIMULATE_TOP)" RTL_FILES="$(ECO2_RTL_FILES)" eco/test_cut_cases.sh $(ECO2_SOURCES) build/eco2/cases_test \
 	  2>&1 | tee build/eco2/cases_test.log
+
+# The case check on the patched RTL: a known case passes it, and a misspelt
+# one, which the bench itself passes, must fail it.
+ECO2_CUT_NAME_DIR := build/eco2/cut_name_test
+
+eco2-cut-name-test: $(ECO2_PATCHED_DIR)/obj/bench
+	mkdir -p $(ECO2_CUT_NAME_DIR)
+	for case in middle middel; do \
+	  $< +verilator+seed+1 $(call ECO2_CUT_ARGS,$$case) > $(ECO2_CUT_NAME_DIR)/$$case.log 2>&1 || true; \
+	done
+	$(call eco2_case_verdict,$(ECO2_CUT_NAME_DIR)/middle.log,middle,case middle on the patched RTL)
+	! ( $(call eco2_case_verdict,$(ECO2_CUT_NAME_DIR)/middel.log,middel,case middel on the patched RTL) )
+	echo "the case check fails on case middel, which the bench passes"

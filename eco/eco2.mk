@@ -120,7 +120,7 @@ $(ECO2_PICTURE): $(ECO2_DIR)/final.odb scripts/layout_picture.py scripts/region_
 # the reset simulation of the ECO's netlist, the loop legs and the picture.
 .PHONY: eco2-checks
 eco2-checks: eco2
-	$(MAKE) eco2-model-test eco2-cut eco2-cut-released eco2-cut-test check-eco2 check-eco2-test
+	$(MAKE) eco2-model-test eco2-cut eco2-cut-released eco2-cut-test eco2-cut-name-test check-eco2 check-eco2-test
 	$(MAKE) equivalence-eco2 equivalence-eco2-test
 	$(MAKE) scan-sim BUILD_DIR=$(ECO2_DIR)/scan_sim CELL_MODELS=$(BUILD_DIR)/cell_models.v \
 	  SCAN_NETLIST=$(ECO2_DIR)/final_sim.v SCAN_CHAINS=$(ECO2_DIR)/eco2_chains.txt
