@@ -14,7 +14,8 @@ REV_C_FIXED_BENCH_FILES := $(subst $(REV_C_SOURCES)/,$(REV_C_FIXED_SOURCES)/,$(R
 # and the fault test turns them off for one run with +verilator+noassert.
 REV_C_VERILATOR = verilator $(ECO2_VERILATOR_FLAGS) --assert
 
-.PHONY: rev-c-overflow-data rev-c-cut rev-c-overflow-test rev-c-exact-test rev-c-rule-test rev-c-runs
+.PHONY: rev-c-overflow-data rev-c-cut rev-c-overflow-test rev-c-exact-test rev-c-rule-test rev-c-held-test rev-c-runs \
+  rev-c-900-cut rev-c-900-runs
 
 # The overflow and exact cases' data in the patched cut cases must be what the model gives.
 rev-c-overflow-data: $(REV_C_SOURCES)/applied eco/rev_c/gen_overflow_case.py
@@ -77,6 +78,20 @@ rev-c-rule-test: $(REV_C_SOURCES)/applied eco/rev_c/test_underrun_rule.sh eco/re
 	$(REV_C_TEST_ENV) eco/rev_c/test_underrun_rule.sh $(REV_C_DESIGN) $(REV_C_SOURCES) $(REV_C_BENCH_DIR)/rule_test \
 	  2>&1 | tee $(REV_C_BENCH_DIR)/rule_test.log
 
+# A listed miss, outside revision C's checks: underrun_held must fire on
+# faulty copies of the moved check, and fires on none of five. Lanes wait in
+# VALUE only in the stalls and cut runs, always with a full window past the
+# token, so the copies that compare against the live window or register
+# their parts every cycle pass every run; the copies that are wrong in the
+# first VALUE cycle stop at underrun_rule or at the bench's compare first,
+# and with underrun_rule taken out they hold their value while VALUE lasts.
+REV_C_HELD_FAULTS ?= live every registered alone extra
+.PHONY: rev-c-held-test
+rev-c-held-test: $(REV_C_SOURCES)/applied eco/rev_c/test_underrun_held.sh eco/rev_c/run_bench.sh
+	mkdir -p $(REV_C_BENCH_DIR)/held_test
+	$(REV_C_TEST_ENV) eco/rev_c/test_underrun_held.sh $(REV_C_DESIGN) $(REV_C_SOURCES) $(REV_C_BENCH_DIR)/held_test $(REV_C_HELD_FAULTS) \
+	  2>&1 | tee $(REV_C_BENCH_DIR)/held_test/test.log
+
 # The sign-off runs on both RTL levels, every one passing with no assertion
 # fired, and the same figures on both. The comparison must also fail once,
 # on the workload's cycles made one more.
@@ -92,3 +107,42 @@ rev-c-runs: $(REV_C_BENCH_DIR)/rev_c/obj/bench $(REV_C_BENCH_DIR)/fixed/obj/benc
 	! python3 eco/rev_c/compare_figures.py $(REV_C_BENCH_DIR)/rev_c/runs/runs.txt $(REV_C_BENCH_DIR)/figures_changed.txt \
 	  > $(REV_C_BENCH_DIR)/figures_changed.log 2>&1
 	echo "the comparison fails on changed figures: $$(tail -1 $(REV_C_BENCH_DIR)/figures_changed.log)"
+
+# Revision C at the 900 MHz ratio of core to fabric clock (core_clk 1.111 ns,
+# fab_clk 1.25 ns). The 900 MHz design file has the same RTL and bench files,
+# so the same build serves.
+REV_C_900_DESIGN := signoff/edec_rev_c_900_design.json
+REV_C_900_DIR := $(REV_C_BENCH_DIR)/rev_c_900
+
+# whether the log of a run shows the core clock period it ran at: $(1) log, $(2) period in ns
+rev_c_period = grep -qF ', core_clk $(2) ns' $(1)
+
+# the cut run with the overflow and exact cases, at 1.111 ns
+rev-c-900-cut: $(REV_C_BENCH_DIR)/rev_c/obj/bench
+	mkdir -p $(REV_C_900_DIR)
+	cd $(REV_C_SOURCES) && /usr/bin/time -f '%e s' -o $(CURDIR)/$(REV_C_900_DIR)/cut.time \
+	  $(CURDIR)/$< +verilator+seed+1 +test=cut +seed=1 +period_ns=1.111 > $(CURDIR)/$(REV_C_900_DIR)/cut.log 2>&1 || true
+	grep -E 'case [a-z]+ (passes|fails)|cases pass|Assertion failed|BENCH' $(REV_C_900_DIR)/cut.log || true
+	echo "run time $$(cat $(REV_C_900_DIR)/cut.time)"
+	$(call rev_c_period,$(REV_C_900_DIR)/cut.log,1.111) || { echo "the cut run did not run at core_clk 1.111 ns"; exit 1; }
+	! grep 'Assertion failed' $(REV_C_900_DIR)/cut.log
+	for case in overflow exact; do \
+	  $(call eco2_case_ran,$(REV_C_900_DIR)/cut.log,$$case) || { echo "case $$case did not run"; exit 1; }; \
+	done
+	@$(call eco2_verdict,$(REV_C_900_DIR)/cut.log,cut run on revision C's RTL at 1.111 ns in Verilator)
+
+# The sign-off runs of the 900 MHz design file, with no period forced, so
+# the bench's default of 1.111 ns applies, beside the runs at 1.0 ns on the
+# same build. The period check must fail on the runs at 1.0 ns.
+rev-c-900-runs: $(REV_C_BENCH_DIR)/rev_c/obj/bench eco/rev_c/run_bench.sh eco/rev_c/compare_figures.py
+	eco/rev_c/run_bench.sh $(REV_C_900_DESIGN) $< $(REV_C_SOURCES) $(REV_C_900_DIR)/runs
+	for log in $(REV_C_900_DIR)/runs/*.log; do \
+	  $(call rev_c_period,$$log,1.111) || { echo "$$log: not run at core_clk 1.111 ns"; exit 1; }; \
+	done
+	eco/rev_c/run_bench.sh $(REV_C_DESIGN) $< $(REV_C_SOURCES) $(REV_C_900_DIR)/runs_1000 > $(REV_C_900_DIR)/runs_1000.log
+	tail -1 $(REV_C_900_DIR)/runs_1000.log
+	! $(call rev_c_period,$(REV_C_900_DIR)/runs_1000/workload.log,1.111)
+	echo "the period check fails on the workload run at 1.0 ns: $$(grep -o 'core_clk [0-9.]* ns' $(REV_C_900_DIR)/runs_1000/workload.log)"
+	python3 eco/rev_c/compare_figures.py --names 1.0ns 1.111ns $(REV_C_900_DIR)/runs_1000/runs.txt \
+	  $(REV_C_900_DIR)/runs/runs.txt > $(REV_C_900_DIR)/figures.txt 2>&1 || true
+	cat $(REV_C_900_DIR)/figures.txt
