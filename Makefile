@@ -262,6 +262,7 @@ include flow/edec_rev_b_spares.mk
 include eco/rev_c/sources.mk
 include eco/rev_c/bench.mk
 include flow/edec_rev_c.mk
+include flow/edec_rev_c_900.mk
 include flow/handoff.mk
 
 checks: check-floorplan check-floorplan-test equivalence equivalence-placed equivalence-placed-test
@@ -340,34 +341,52 @@ equivalence-placed: $(BUILD_DIR)/place.v $(BUILD_DIR)/synth.v
 equivalence-placed-test: $(BUILD_DIR)/place_fault.v $(BUILD_DIR)/synth.v
 	$(EQUIVALENCE_PLACED_TEST) $(BUILD_DIR)/place_fault.v 2>&1 | tee $(BUILD_DIR)/equivalence_placed_test.log
 
-# Everything from a clean checkout: the eight levels (the baseline, both ECOs,
-# the 1 GHz grade, its base with spare cells, the metal-only ECO on it and
-# revisions B and C of that base),
-# their sign-off runs, then the project's own checks. The metal-only ECO's
-# GDS comparison with its base is part of its build, ahead of sign-off.
-# The scan and reset simulations are required targets, and the committed pin
-# tables must match the layout. SIGNOFF_FLAGS=--release holds every run to
-# the release bars.
+# Everything from a clean checkout: the eight built levels (the baseline,
+# both ECOs, the 1 GHz grade, its base with spare cells, the metal-only ECO on
+# it and revisions B and C of that base), their sign-off runs with that of
+# edec_rev_c_900, which judges revision C's database at 900 MHz, then the
+# project's own checks. The metal-only ECO's GDS comparison with its base is
+# part of its build, ahead of sign-off. The scan and reset simulations are
+# required targets, and the committed pin tables must match the layout.
+# SIGNOFF_FLAGS=--release holds every run to the release bars.
 SIGNOFF_FLAGS ?=
+
+# Levels that don't depend on each other build two at a time, each layout
+# run on its pinned eight threads. Sign-off and the checks read databases of
+# other levels that no rule here names (the [frozen] starts, the loop checks'
+# chain, the baseline's cell models, revision C's database for
+# edec_rev_c_900), so they start only once every build has ended.
+SIGNOFF_BUILDS := gds views eco eco2 edec-1g edec-spare edec-metal edec-rev-b edec-rev-c
+SIGNOFF_BUILD_JOBS ?= 2
 
 # The sign-off runs go two at a time on seven cores each, which took 21
 # minutes a pair for edec_spare and edec_metal against about 20 for one run
 # on every core. Each run's report is printed whole when it ends.
-SIGNOFF_LEVELS := edec edec_eco edec_eco2 edec_1g edec_spare edec_metal edec_rev_b edec_rev_c
+SIGNOFF_LEVELS := edec edec_eco edec_eco2 edec_1g edec_spare edec_metal edec_rev_b edec_rev_c edec_rev_c_900
 
 # The handed databases whose clock and memory tables are committed and must
 # come out the same.
-SIGNOFF_HANDED := edec_eco2 edec_metal edec_rev_b edec_rev_c
+SIGNOFF_HANDED := edec_eco2 edec_metal edec_rev_b edec_rev_c edec_rev_c_900
 SIGNOFF_JOBS ?= 7
 
-.PHONY: signoff-runs $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
+# the start of each phase, for the run's record
+signoff_phase = echo "SIGNOFF PHASE $(1) $$(date -u +%H:%M:%S)"
+
+.PHONY: signoff-builds signoff-runs $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
+signoff-builds:
+	$(MAKE) -j$(SIGNOFF_BUILD_JOBS) --output-sync=target $(SIGNOFF_BUILDS)
+
 signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 
 $(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff: gds views eco eco2 edec-1g edec-spare edec-metal edec-rev-b edec-rev-c
+signoff:
+	@$(call signoff_phase,builds)
+	$(MAKE) signoff-builds
+	@$(call signoff_phase,sign-off)
 	$(MAKE) -j2 --output-sync=target signoff-runs
+	@$(call signoff_phase,checks)
 	$(MAKE) checks check-final clock-report reset-sim check-eco check-eco-test check-eco-test-final decap-report eco-loops
 	$(MAKE) views-check
 	$(MAKE) views-check VIEWS_BUILD=$(ECO_DIR)
@@ -383,7 +402,9 @@ signoff: gds views eco eco2 edec-1g edec-spare edec-metal edec-rev-b edec-rev-c
 	$(MAKE) edec-metal-checks
 	$(MAKE) edec-rev-b-checks
 	$(MAKE) edec-rev-c-checks
+	$(MAKE) edec-rev-c-900-checks
 	$(MAKE) handoff-all HANDOFF_LEVELS="$(SIGNOFF_HANDED)"
+	@$(call signoff_phase,end)
 
 clean:
 	rm -rf $(BUILD_DIR)
