@@ -2,22 +2,24 @@
 # notes. HANDOFF_BUILD is the level's folder (final.odb, views/),
 # HANDOFF_SETTINGS its settings file (empty for the 900 MHz levels) and
 # HANDOFF_SIGNOFF the folder of its sign-off run, whose SS extraction the
-# memory budget reads. The targets have no prerequisites so that they never
+# memory budget reads. HANDOFF_NAME names the tables' folder, the level's
+# where a level judges another level's build (edec_rev_c_900). The targets have no prerequisites so that they never
 # start the flow, and the scripts stop on a missing input. For example:
 #
 #   make handoff-tables HANDOFF_BUILD=build/edec_rev_b HANDOFF_SETTINGS=flow/edec_rev_b.tcl \
 #     HANDOFF_SIGNOFF=build/signoff/edec_rev_b
-#   make integration-budgets HANDOFF_LEVELS="edec_eco2 edec_metal edec_rev_b edec_rev_c"
+#   make integration-budgets HANDOFF_LEVELS="edec_eco2 edec_metal edec_rev_b edec_rev_c edec_rev_c_900"
 #
-# make handoff-all HANDOFF_LEVELS="edec_eco2 edec_metal edec_rev_b edec_rev_c" does both
+# make handoff-all HANDOFF_LEVELS="edec_eco2 edec_metal edec_rev_b edec_rev_c edec_rev_c_900" does both
 # for every level of a release run.
 
 HANDOFF_BUILD ?=
 HANDOFF_SETTINGS ?=
-HANDOFF_SIGNOFF ?= build/signoff/$(notdir $(HANDOFF_BUILD))
+HANDOFF_NAME ?= $(notdir $(HANDOFF_BUILD))
+HANDOFF_SIGNOFF ?= build/signoff/$(HANDOFF_NAME)
 HANDOFF_DIR ?= build/handoff
-HANDOFF_OUT = $(HANDOFF_DIR)/$(notdir $(HANDOFF_BUILD))
-HANDOFF_LEVELS ?= edec_eco2 edec_metal edec_rev_b edec_rev_c
+HANDOFF_OUT = $(HANDOFF_DIR)/$(HANDOFF_NAME)
+HANDOFF_LEVELS ?= edec_eco2 edec_metal edec_rev_b edec_rev_c edec_rev_c_900
 
 # The ECO levels keep the installed kit in their settings, and their timing
 # takes the updated kit's Liberty as their views do. The 1 GHz levels load
@@ -82,10 +84,15 @@ HANDOFF_SETTINGS_edec_eco2 :=
 HANDOFF_SETTINGS_edec_metal := $(EDEC_METAL_SETTINGS)
 HANDOFF_SETTINGS_edec_rev_b := $(EDEC_REV_B_SETTINGS)
 HANDOFF_SETTINGS_edec_rev_c := $(EDEC_REV_C_SETTINGS)
+HANDOFF_SETTINGS_edec_rev_c_900 := $(EDEC_REV_C_900_SETTINGS)
+
+# the level's build folder, its own name but where it judges another's
+HANDOFF_FOLDER_edec_rev_c_900 := edec_rev_c
+handoff_folder = $(or $(HANDOFF_FOLDER_$(1)),$(1))
 
 .PHONY: handoff-all
 handoff-all:
-	$(foreach level,$(HANDOFF_LEVELS),$(MAKE) handoff-tables HANDOFF_BUILD=$(HANDOFF_ROOT)/$(level) \
-	  HANDOFF_SETTINGS=$(HANDOFF_SETTINGS_$(level)) HANDOFF_SIGNOFF=$(HANDOFF_ROOT)/signoff/$(level) &&) true
+	$(foreach level,$(HANDOFF_LEVELS),$(MAKE) handoff-tables HANDOFF_BUILD=$(HANDOFF_ROOT)/$(call handoff_folder,$(level)) \
+	  HANDOFF_NAME=$(level) HANDOFF_SETTINGS=$(HANDOFF_SETTINGS_$(level)) HANDOFF_SIGNOFF=$(HANDOFF_ROOT)/signoff/$(level) &&) true
 	$(MAKE) integration-budgets
 	git diff --exit-code doc/integration_budgets.rst

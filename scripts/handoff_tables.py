@@ -13,6 +13,7 @@ LEVELS = {
     "edec_metal": "the 1 GHz grade with the error mask fix",
     "edec_rev_b": "revision B of the 1 GHz grade",
     "edec_rev_c": "revision C of the 1 GHz grade",
+    "edec_rev_c_900": "revision C's database at the 900 MHz grade",
 }
 
 CORNERS = [("slow", "SS"), ("typical", "TT"), ("fast", "FF")]
@@ -224,8 +225,10 @@ path again with the memories' delay and checks scaled by the SS-to-TT ratio
 of the standard cells on the worst memory paths, in place of the 10%
 derate, as a guess at a real SS view. The last four rows time them at
 revision C's derate, with the memories' clock-to-output and setup 1.6 times
-the typical view. ``edec_rev_c``'s own constraints set that derate, so its
-figures as timed are already at 1.6. The memory figures are therefore
+the typical view. The constraints of ``edec_rev_c`` and ``edec_rev_c_900``
+set that derate, so their figures as timed are already at 1.6.
+``edec_rev_c_900`` is the same database and clock trees as ``edec_rev_c``,
+timed with ``core_clk`` at 1111 ps. The memory figures are therefore
 estimates.
 """
 
