@@ -71,4 +71,7 @@ signoff run signoff/edec_rev_c.toml --only lock,design,bench -j "$jobs" --out bu
 make edec-rev-c-place edec-rev-c-check-floorplan edec-rev-c-spare-reach-placed
 signoff run signoff/edec_rev_c.toml --early build/edec_rev_c/place.def -j "$jobs"
 
+# release 1.7: revision C's RTL and bench at the 900 MHz grade's clocks
+signoff run signoff/edec_rev_c_900.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_rev_c_900_bench
+
 echo "CI PASSED"
