@@ -44,6 +44,11 @@ the release 1.6 plan against the requirements, the released project and the
 kit's Liberty. They are covered by the level's sign-off run at its own
 constraints, its bench patch's case and the lane's assertions.
 
+Release 1.7 (revision C's database signed off at 900 MHz, level
+``edec_rev_c_900``) brought DR-32 to DR-34, from a reading of the release 1.7
+plan against the released project. They are covered by the level's sign-off
+run, its checks and the release run.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -519,3 +524,41 @@ constraints, its bench patch's case and the lane's assertions.
        CI runs revision C's bench.
      - the assertion firing on two faulty copies of the moved check (``make
        rev-c-rule-test``); revision C's bench in ``scripts/ci.sh``
+   * - DR-32
+     - Revision C's design description gives ``core_clk`` 1.0 ns and forces
+       ``+period_ns=1.0`` into every bench run, so a level that reuses it
+       with a 1111 ps SDC fails sign-off's period target and the power
+       check's period match, and IR drop cannot run. Revision C's RTL and
+       bench have never run at the 900 MHz ratio of core to fabric clock.
+     - high
+     - The level has its own design description with ``core_clk`` at
+       1.111 ns and no forced period, and its workload runs at the bench's
+       default of 1.111 ns.
+     - the level's sign-off run; its bench at 900 MHz in CI and among its
+       checks (``make rev-c-900-runs rev-c-900-cut``); its power beside
+       ``edec_eco2``'s (``runs/release_1_7.rst``)
+   * - DR-33
+     - The hand-off targets would look for ``build/edec_rev_c_900``, which
+       is never built, or, pointed at revision C's build, write into
+       revision C's table folder. The clock report and memory budget time
+       with the settings' functional SDC, so the 900 MHz rows would repeat
+       revision C's 1 GHz figures or lose the 1.6 derate.
+     - medium
+     - The level has its own settings (revision C's with the 900 MHz
+       functional SDC). The hand-off maps the level to revision C's build,
+       writes to a folder of the level's name, and the table generator
+       knows the level.
+     - the committed tables for ``edec_rev_c_900`` at 1111 ps and 1.6,
+       with revision C's own tables unchanged (``make handoff-all``)
+   * - DR-34
+     - Sign-off and the own checks read files of other levels that no make
+       rule names: the ``[frozen]`` starts (``edec_eco2``'s and
+       ``edec_metal``'s final DEFs), the loop checks' chain from
+       ``edec_eco2`` to ``edec_rev_c``, the baseline's cell models and now
+       revision C's database. Started when a level's own build ends, they
+       would fail on a clean run or read a stale file in a reused folder.
+     - medium
+     - Only the builds run side by side (``make signoff-builds``), and
+       sign-off and the checks start after every build has ended.
+     - the release run from a fresh clone, with every level's netlist and
+       final DEF byte-identical to a serial build (``runs/release_1_7.rst``)

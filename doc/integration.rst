@@ -236,6 +236,58 @@ Chip                           Database
 signed off at its own limits, but at the 1.6 derate its symbol memory's read
 data misses by 67.9 ps, so a new chip should not take it.
 
+Revision C at 900 MHz
+---------------------
+
+Release 1.7 signs ``edec_rev_c``'s database off at the 900 MHz grade as well,
+as level ``edec_rev_c_900`` (``make edec-rev-c-900-checks``). It is the same
+GDS, netlist, LEF abstract and timing views as ``edec_rev_c``, with nothing
+built for it, so a chip with new masks takes one database for this block at
+either grade and sorts its parts by speed. Its ports, pins, their order and
+the outline are also ``edec_eco2``'s (sign-off's frozen check against that
+database), so it drops into the 900 MHz slot. Hold, cells and the layout are
+revision C's, with the error mask fix and the hold goal of +6 ps at every
+corner. Its clock and memory tables at 1111 ps are in the `clock and memory
+tables of the handed databases <integration_budgets.rst>`__. Power for the
+workload at TT and 900 MHz is 128.31 mW, 1.32 mW a copy (2.64 mW a chip)
+above ``edec_eco2``'s 126.99 mW, mostly in the clock tree that the 1 GHz
+build took, and the static drop with the same bumps is 1.42% on VDD and
+1.72% on VSS (``runs/release_1_7.rst``).
+
+The Liberty views, LEF and SPEF of ``build/edec_rev_c/views/`` serve both
+grades, because the views hold the block's arcs and not its clock. The chip
+times the block with these constraints at each grade:
+
+========================================= =========== ===========
+Constraint at the block's ports           900 MHz     1 GHz
+========================================= =========== ===========
+``core_clk`` period                       1111 ps     1000 ps
+``fab_clk`` period                        1250 ps     1250 ps
+bitstream ports (``bs_*``), in and out    560 ps      560 ps
+token ports (``tok*``), in and out        390 ps      390 ps
+scan ports on ``core_clk``                444.4 ps    400 ps
+scan port on ``fab_clk`` (chain 15)       500 ps      500 ps
+resets and clock crossings, at most       1111 ps     1000 ps
+========================================= =========== ===========
+
+The budgets count from the mean clock arrival at the block's registers, as
+in `Clocks and port budgets`_, and the block's insertion delays are the same
+at both grades.
+
+Which database to take:
+
+============================== ==================================================
+Chip                           Database
+============================== ==================================================
+900 MHz or 1 GHz, new masks    ``edec_rev_c``, one GDS signed off as
+                               ``edec_rev_c_900`` and ``edec_rev_c``
+900 MHz, committed masks       ``edec_eco2`` (keeps DR-15, and its worst memory
+                               path is 13.1 ps short at the 1.6 derate)
+1 GHz, committed base masks    ``edec_metal`` (hold +2.6 ps at TT, under the
+                               chip's 4 to 6 ps, and memory paths 51.9 ps
+                               short at the 1.6 derate)
+============================== ==================================================
+
 Copies and placement
 --------------------
 

@@ -708,6 +708,58 @@ no SS view of the macros exists, the factor does not cover the table's
 corners named above, a memory's own slew and load dependence, its hold at SS
 or FF, or its power, which stays the lump the specification gives.
 
+Release 1.7
+-----------
+
+Release 1.7 adds level ``edec_rev_c_900``, which signs revision C's
+database off at the 900 MHz grade. Nothing is built for it. It judges
+``edec_rev_c``'s synthesized netlist, final DEF and GDS as release 1.6 built
+them, so a chip with new masks takes one database for this block at either
+grade, and ``edec_eco2`` stays for a 900 MHz chip whose masks are committed.
+
+Constraints at 900 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+The level's functional SDC (``constraints/edec_rev_c_900_func.sdc``) is
+revision C's with ``core_period`` at 1111 ps. It sources the same budget,
+clock, memory and port files, so the memories stay derated 1.6 and every
+figure that the files derive from the core period follows it:
+
+=================================== ================= ========= =========
+Figure                              Rule              1 GHz     900 MHz
+=================================== ================= ========= =========
+``core_clk`` period                 ``core_period``   1000 ps   1111 ps
+Scan port budget on ``core_clk``    0.4 of the period 400 ps    444.4 ps
+Reset bound (``set_max_delay``)     one core period   1000 ps   1111 ps
+Crossing bound, both directions     one core period   1000 ps   1111 ps
+``fab_clk`` period                  absolute          1250 ps   1250 ps
+Bitstream ports (``bs_*``)          absolute          560 ps    560 ps
+Token ports (``tok*``)              absolute          390 ps    390 ps
+Scan port budget on ``fab_clk``     0.4 of 1250 ps    500 ps    500 ps
+Uncertainty, derates, drive, load   absolute          as is     as is
+Memory derate                       absolute          1.6       1.6
+=================================== ================= ========= =========
+
+Scan shift is revision C's mode at 10 ns for both clocks. Core-to-core
+paths, memory paths, token ports and the crossings gain 111 ps, because a
+port budget is the delay outside the block and the rest of the period is
+left inside. The scan ports on ``core_clk`` gain 66.7 ps, while the
+bitstream ports and the paths within ``fab_clk`` keep revision C's slack. The level's settings (``flow/edec_rev_c_900.tcl``)
+are revision C's with this SDC, so the clock report, the memory budget and
+the setup report by class time the database at 900 MHz. Its design
+description gives ``core_clk`` 1.111 ns and forces no period into the bench,
+whose default is 1.111 ns, so the bench and the power workload run at the
+900 MHz ratio of core to fabric clock.
+
+Release run
+~~~~~~~~~~~
+
+The levels that don't depend on each other build two at a time, each layout
+run on its pinned eight threads. Sign-off and the own checks read databases
+of other levels that no make rule names, so they start only after every
+build has ended. The sign-off runs keep two at a time on seven cores each,
+which already keeps every core busy.
+
 Test
 ----
 
