@@ -351,13 +351,18 @@ equivalence-placed-test: $(BUILD_DIR)/place_fault.v $(BUILD_DIR)/synth.v
 # SIGNOFF_FLAGS=--release holds every run to the release bars.
 SIGNOFF_FLAGS ?=
 
-# Levels that don't depend on each other build two at a time, each layout
-# run on its pinned eight threads. Sign-off and the checks read databases of
-# other levels that no rule here names (the [frozen] starts, the loop checks'
-# chain, the baseline's cell models, revision C's database for
-# edec_rev_c_900), so they start only once every build has ended.
-SIGNOFF_BUILDS := gds views eco eco2 edec-1g edec-spare edec-metal edec-rev-b edec-rev-c
-SIGNOFF_BUILD_JOBS ?= 2
+# The levels build in two chains side by side, each layout run on its pinned
+# eight threads: the baseline and its ECOs, and the 1 GHz levels. Within a
+# chain each level reads the one before it, whose files some rules name only
+# through a phony target, so a chain runs one target at a time. The kit
+# update and the patched sources, which both chains read, come first. Sign-off
+# and the checks read databases of other levels that no rule here names (the
+# [frozen] starts, the loop checks' chain, the baseline's cell models,
+# revision C's database for edec_rev_c_900), so they start only once every
+# build has ended.
+SIGNOFF_SHARED := kit-update eco2-sources metal-sources rev-c-sources
+SIGNOFF_CHAIN_BASELINE := gds views eco eco2
+SIGNOFF_CHAIN_1G := edec-1g edec-spare edec-metal edec-rev-b edec-rev-c
 
 # The sign-off runs go two at a time on seven cores each, which took 21
 # minutes a pair for edec_spare and edec_metal against about 20 for one run
@@ -372,9 +377,16 @@ SIGNOFF_JOBS ?= 7
 # the start of each phase, for the run's record
 signoff_phase = echo "SIGNOFF PHASE $(1) $$(date -u +%H:%M:%S)"
 
-.PHONY: signoff-builds signoff-runs $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
+.PHONY: signoff-builds signoff-chain-baseline signoff-chain-1g signoff-runs $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 signoff-builds:
-	$(MAKE) -j$(SIGNOFF_BUILD_JOBS) --output-sync=target $(SIGNOFF_BUILDS)
+	$(MAKE) $(SIGNOFF_SHARED)
+	$(MAKE) -j2 --output-sync=target signoff-chain-baseline signoff-chain-1g
+
+signoff-chain-baseline:
+	$(MAKE) -j1 $(SIGNOFF_CHAIN_BASELINE)
+
+signoff-chain-1g:
+	$(MAKE) -j1 $(SIGNOFF_CHAIN_1G)
 
 signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 

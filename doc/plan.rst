@@ -754,8 +754,11 @@ whose default is 1.111 ns, so the bench and the power workload run at the
 Release run
 ~~~~~~~~~~~
 
-The levels that don't depend on each other build two at a time, each layout
-run on its pinned eight threads. Sign-off and the own checks read databases
+The levels build in two chains side by side, the baseline with its two
+ECOs and the 1 GHz levels, each layout run on its pinned eight threads,
+after the kit update and the patched sources that both chains read. Within a
+chain a level reads the one before it, and some rules name that level's
+files only through a phony target, so a chain runs one target at a time. Sign-off and the own checks read databases
 of other levels that no make rule names, so they start only after every
 build has ended. The sign-off runs keep two at a time on seven cores each,
 which already keeps every core busy.
