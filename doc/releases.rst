@@ -117,6 +117,57 @@ which read ``edec_eco2``'s figures on release 1.2's clean release run or on a
 build of release 1.2's flow with the same final DEF. Its port-register skew
 for ``edec_eco2`` is the baseline's row above.
 
+Release 1.7
+-----------
+
+Release 1.7 (record ``runs/release_1_7.rst``) signs revision C's database
+off at the 900 MHz grade as level ``edec_rev_c_900``, so a chip with new
+masks takes one GDS for this block at either grade and ``edec_eco2`` stays
+only for committed masks. Nothing is built for the level, and no source,
+setting, constraint or database of ``edec_rev_c`` changes:
+
+* Its functional SDC is revision C's with ``core_period`` at 1111 ps,
+  sourcing the same budget, clock, memory and port files. The scan port
+  budgets on ``core_clk`` and the reset and crossing bounds follow the
+  period, while the bitstream and token budgets, ``fab_clk`` and the 1.6
+  memory derate stay (the plan, section "Constraints at 900 MHz").
+* Its design description gives ``core_clk`` 1.111 ns and forces no period
+  into the bench, so revision C's RTL and bench run at the 900 MHz ratio of
+  core to fabric clock for the first time (DR-32), and its settings time
+  the clock and memory tables at 900 MHz into a folder of its own (DR-33).
+* Its ports, pins, order and outline are frozen against ``edec_eco2``'s
+  final database.
+
+The release run builds the baseline with its ECOs and the 1 GHz levels in
+two chains side by side, and starts sign-off and the checks only once every
+build has ended (DR-34). Release 1.2's cut bench runner now fails a case
+name that the bench does not know, and ``edec_rev_b``'s netlist mask cases
+take the cell models of its own build.
+
+Power at 900 MHz is 128.31 mW, 1.32 mW a block and 2.64 mW a chip above
+``edec_eco2``'s 126.99 mW. The memories give the same 111.30 mW on both.
+Of the difference, 1.03 mW is the clock tree and 0.29 mW the registers
+and logic, and leakage across them rises by 0.09 mW
+(``runs/release_1_7.rst``).
+
+Closed with release 1.7: DR-32 to DR-34; the level with its sign-off at
+the 900 MHz limits and the +6 ps hold goal; its bench at 900 MHz; its clock
+and memory tables; the release run's parallel builds, byte-identical to a
+serial build; the cut bench's case-name check; the mask cases of
+``edec_rev_b`` built alone.
+
+Open with release 1.7:
+
+* ``underrun_held`` has still never been seen to fire. Its fault test
+  (``make rev-c-held-test``) fails on five faulty copies of the moved
+  check and is a listed miss outside the checks (``tb/README.rst``).
+* The memory figures and power stay estimates, and ``edec_eco2`` still
+  misses by 13.1 ps at the 1.6 derate and keeps DR-15.
+* The release run took 167 minutes against release 1.6's 128. The builds
+  phase fell from 16.8 to 11.4 minutes, but the ninth sign-off run takes 18
+  minutes, and the checks still run one level at a time with most cores
+  idle (``runs/release_1_7.rst``).
+
 Release 1.6
 -----------
 

@@ -33,7 +33,13 @@ hold at FF after the routed hold pass (``revision_c_closure.rst``). Its
 first recorded sign-off run had the bench before the exact case, and the
 second the released bench. The three ``tables`` rows are the sign-off runs
 of the released databases that the clock and memory tables were generated
-from before the release run.
+from before the release run. The two "1.6 flow again" rows are release
+1.6's run repeated on a fresh clone of 12760b3 for its phase times; both
+failed the lock check alone, because the lock now holds release 1.7's
+limits, and the run stopped there (``release_1_7.rst``). The
+edec_rev_c_900 rows time revision C's database at 1.111 ns. The tables of
+edec_eco2, edec_metal and edec_rev_b before release 1.7's run came from
+sign-off runs of the parasitics check alone, which have no row.
 
 =============================== ============ ============= ============ ====== ========= ===== ======Run                             Stage        core_clk WNS  fab_clk WNS  TNS    Hold      Overf DRC   Area (um2)
 =============================== ============ ============= ============ ====== ========= ===== =============
@@ -129,6 +135,19 @@ release 1.6, edec_spare (clean) sign-off     +57.1 ps      pass         0      +
 release 1.6, edec_metal (clean) sign-off     +57.1 ps      pass         0      +2.6 ps   0     0     29,758
 release 1.6, edec_rev_b (clean) sign-off     +41.3 ps      pass         0      +7.9 ps   0     0     29,691
 release 1.6, edec_rev_c (clean) sign-off     +35.9 ps      pass         0      +8.1 ps   0     0     29,655
+1.6 flow again, edec (lock)     sign-off     +109.5 ps     pass         0      +8.5 ps   0     0     29,575
+1.6 flow again, edec_eco (lock) sign-off     +103.4 ps     pass         0      +9.7 ps   0     0     29,576
+edec_rev_c_900, recorded        sign-off     +146.9 ps     pass         0      +8.1 ps   0     0     29,655
+edec_rev_c sign-off, tables     sign-off     +35.9 ps      pass         0      +8.1 ps   0     0     29,655
+release 1.7, edec (clean)       sign-off     +109.5 ps     pass         0      +8.5 ps   0     0     29,575
+release 1.7, edec_eco (clean)   sign-off     +103.4 ps     pass         0      +9.7 ps   0     0     29,576
+release 1.7, edec_eco2 (clean)  sign-off     +18.1 ps      pass         0      +9.8 ps   0     0     29,621
+release 1.7, edec_1g (clean)    sign-off     +74.3 ps      pass         0      +9.6 ps   0     0     29,620
+release 1.7, edec_spare (clean) sign-off     +57.1 ps      pass         0      +2.6 ps   0     0     29,758
+release 1.7, edec_metal (clean) sign-off     +57.1 ps      pass         0      +2.6 ps   0     0     29,758
+release 1.7, edec_rev_b (clean) sign-off     +41.3 ps      pass         0      +7.9 ps   0     0     29,691
+release 1.7, edec_rev_c (clean) sign-off     +35.9 ps      pass         0      +8.1 ps   0     0     29,655
+release 1.7, edec_rev_c_900     sign-off     +146.9 ps     pass         0      +8.1 ps   0     0     29,655
 =============================== ============ ============= ============ ====== ========= ===== =============
 
 Records
@@ -214,5 +233,7 @@ Records
   patch and the memory clocks of edec_rev_c, with the memory paths by leg.
 * ``release_1_6.rst``: release 1.6, revision C of the 1 GHz base, with the
   before-and-after table and the clean release run.
+* ``release_1_7.rst``: release 1.7, revision C's database at 900 MHz, with
+  setup by class, power beside ``edec_eco2`` and the release run's phases.
 * ``signoff.csv``: the figures of the latest recorded runs of the levels,
   written by the sign-off command.
