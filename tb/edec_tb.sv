@@ -173,6 +173,7 @@ module edec_tb;
   bit          core_fell_for_core;
   bit          core_low_at_fab;
   bit          core_fell_for_fab;
+  int          core_edges_at_fab;
   bit          fab_low_at_fab;
   bit          fab_fell_for_fab;
 
@@ -212,6 +213,7 @@ module edec_tb;
     core_fell_for_core = 1'b0;
     core_low_at_fab = 1'b0;
     core_fell_for_fab = 1'b0;
+    core_edges_at_fab = 3;
     fab_low_at_fab = 1'b0;
     fab_fell_for_fab = 1'b0;
     for (int n = 0; n < 4; n++) begin
@@ -438,6 +440,7 @@ module edec_tb;
   always @(negedge core_rst_n) begin
     core_fell_for_core = 1'b1;
     core_fell_for_fab = 1'b1;
+    core_edges_at_fab = 0;
   end
 
   always @(posedge core_clk) begin
@@ -492,7 +495,10 @@ module edec_tb;
     // the bitstream input is idle while either end of the crossing is in reset
     if (checks_on && (bs_ready !== 1'b0 || bs_room !== 4'b0)) begin
       reset_text = reset_window(fab_low_at_fab, fab_fell_for_fab, fab_rst_n, "fabric");
-      if (reset_text == "") begin
+      // A core reset reaches the bitstream input through a fab_clk
+      // synchronizer, so the first three fab_clk edges after core_rst_n falls
+      // are let off, and a shorter pulse is judged at the fourth.
+      if (reset_text == "" && core_edges_at_fab >= 3) begin
         reset_text = reset_window(core_low_at_fab, core_fell_for_fab, core_rst_n, "core");
       end
       if (reset_text != "") begin
@@ -502,7 +508,11 @@ module edec_tb;
     fab_low_at_fab = fab_rst_n !== 1'b1;
     fab_fell_for_fab = 1'b0;
     core_low_at_fab = core_rst_n !== 1'b1;
-    core_fell_for_fab = 1'b0;
+    if (core_edges_at_fab >= 3) begin
+      core_fell_for_fab = 1'b0;
+    end else begin
+      core_edges_at_fab++;
+    end
 
     if (x_checks_on && $isunknown({bs_ready, bs_room})) begin
       fail($sformatf("unknown bits on bs_ready %b or bs_room %b", bs_ready, bs_room));
