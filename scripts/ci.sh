@@ -56,6 +56,11 @@ make metal-sources
 signoff run signoff/edec_metal.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_metal_bench
 make metal-mask-released-sim
 
+# release 1.4: the metal-only ECO places nothing, so its constraints are held
+# to its limits on the fixed RTL's synthesized netlist, without taps
+make edec-metal-synth
+signoff run signoff/edec_metal.toml --early build/edec_metal/synth.v -j "$jobs"
+
 # release 1.5: revision B of the base through detailed placement, its
 # floorplan check with the keep-out halo, its spare groups' reach on the
 # placed design and the constraints on it
@@ -71,7 +76,9 @@ signoff run signoff/edec_rev_c.toml --only lock,design,bench -j "$jobs" --out bu
 make edec-rev-c-place edec-rev-c-check-floorplan edec-rev-c-spare-reach-placed
 signoff run signoff/edec_rev_c.toml --early build/edec_rev_c/place.def -j "$jobs"
 
-# release 1.7: revision C's RTL and bench at the 900 MHz grade's clocks
+# release 1.7: revision C's RTL and bench at the 900 MHz grade's clocks, and
+# the 900 MHz constraints on revision C's placed design, which the level judges
 signoff run signoff/edec_rev_c_900.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_rev_c_900_bench
+signoff run signoff/edec_rev_c_900.toml --early build/edec_rev_c/place.def -j "$jobs"
 
 echo "CI PASSED"
