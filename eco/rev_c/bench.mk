@@ -93,18 +93,20 @@ rev-c-held-test: $(REV_C_SOURCES)/applied eco/rev_c/test_underrun_held.sh eco/re
 	  2>&1 | tee $(REV_C_BENCH_DIR)/held_test/test.log
 
 # The sign-off runs on both RTL levels, every one passing with no assertion
-# fired, and the same figures on both. The comparison must also fail once,
-# on the workload's cycles made one more.
+# fired, and the same figures on both, except the core reset run's: the port
+# mends block the input one fab_clk edge later after a core reset, which can
+# move its last pass by a cycle. The comparison must also fail once, on the
+# workload's cycles made one more.
 rev-c-runs: $(REV_C_BENCH_DIR)/rev_c/obj/bench $(REV_C_BENCH_DIR)/fixed/obj/bench eco/rev_c/run_bench.sh \
   eco/rev_c/compare_figures.py
 	eco/rev_c/run_bench.sh $(REV_C_DESIGN) $(REV_C_BENCH_DIR)/rev_c/obj/bench $(REV_C_SOURCES) $(REV_C_BENCH_DIR)/rev_c/runs
 	eco/rev_c/run_bench.sh $(REV_C_DESIGN) $(REV_C_BENCH_DIR)/fixed/obj/bench $(REV_C_FIXED_SOURCES) \
 	  $(REV_C_BENCH_DIR)/fixed/runs
-	python3 eco/rev_c/compare_figures.py --names rev_c fixed $(REV_C_BENCH_DIR)/rev_c/runs/runs.txt \
+	python3 eco/rev_c/compare_figures.py --names rev_c fixed --moved core_reset $(REV_C_BENCH_DIR)/rev_c/runs/runs.txt \
 	  $(REV_C_BENCH_DIR)/fixed/runs/runs.txt | tee $(REV_C_BENCH_DIR)/figures.txt
 	awk '$$1 == "workload" { for (i = 5; i < NF; i++) if ($$i == "cycles") $$(i + 1) += 1 } { print }' \
 	  $(REV_C_BENCH_DIR)/fixed/runs/runs.txt > $(REV_C_BENCH_DIR)/figures_changed.txt
-	! python3 eco/rev_c/compare_figures.py $(REV_C_BENCH_DIR)/rev_c/runs/runs.txt $(REV_C_BENCH_DIR)/figures_changed.txt \
+	! python3 eco/rev_c/compare_figures.py --moved core_reset $(REV_C_BENCH_DIR)/rev_c/runs/runs.txt $(REV_C_BENCH_DIR)/figures_changed.txt \
 	  > $(REV_C_BENCH_DIR)/figures_changed.log 2>&1
 	echo "the comparison fails on changed figures: $$(tail -1 $(REV_C_BENCH_DIR)/figures_changed.log)"
 

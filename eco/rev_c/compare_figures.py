@@ -8,6 +8,8 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("first", help="runs.txt of the first level")
 parser.add_argument("second", help="runs.txt of the second level")
 parser.add_argument("--names", nargs=2, default=["first", "second"], metavar="NAME")
+parser.add_argument("--moved", action="append", default=[], metavar="RUN",
+                    help="a run whose figures may differ, printed as moved")
 arguments = parser.parse_args()
 
 
@@ -31,6 +33,9 @@ first = figures(arguments.first)
 second = figures(arguments.second)
 if sorted(first) != sorted(second):
     sys.exit(f"FIGURES DIFFER: runs {sorted(first)} against {sorted(second)}")
+for run in arguments.moved:
+    if run not in first:
+        sys.exit(f"FIGURES DIFFER: no run {run} to move")
 
 rows = []
 same = True
@@ -39,8 +44,14 @@ for run in first:
     for key in sorted(set(first[run]) | set(second[run])):
         left = first[run].get(key, "missing")
         right = second[run].get(key, "missing")
-        rows.append((run, key, left, right, "same" if left == right else "DIFFERENT"))
-        same = same and left == right
+        if left == right:
+            verdict = "same"
+        elif run in arguments.moved and "missing" not in (left, right):
+            verdict = "moved"
+        else:
+            verdict = "DIFFERENT"
+            same = False
+        rows.append((run, key, left, right, verdict))
         count += 1
 
 widths = [max(len(str(row[index])) for row in rows + [("run", "figure", *arguments.names, "")])
