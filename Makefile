@@ -261,6 +261,8 @@ include flow/edec_rev_b.mk
 include flow/edec_rev_b_spares.mk
 include eco/rev_c/sources.mk
 include eco/rev_c/bench.mk
+include eco/rev_c/resets.mk
+include eco/rev_c/streams.mk
 include flow/edec_rev_c.mk
 include flow/edec_rev_c_900.mk
 include flow/handoff.mk

@@ -142,5 +142,6 @@ edec-rev-c-checks: edec-rev-c
 	$(MAKE) edec-rev-c-drc
 	$(MAKE) edec-rev-c-loops
 	$(MAKE) rev-c-overflow-data rev-c-cut rev-c-overflow-test rev-c-exact-test rev-c-rule-test rev-c-runs
+	$(MAKE) rev-c-resets rev-c-resets-before rev-c-streams rev-c-streams-before rev-c-streams-test eco2-mask-before
 	$(MAKE) edec-rev-c-memory-paths edec-rev-c-memory-paths-final edec-rev-c-memory-paths-test
 	$(EDEC_REV_C_MAKE) picture PICTURE_ARGS="-rd spares=$(EDEC_REV_C_DIR)/spare_cells.txt"

@@ -73,6 +73,11 @@ signoff run signoff/edec_rev_b.toml --early build/edec_rev_b/place.def -j "$jobs
 # design and the constraints on it
 make rev-c-sources
 signoff run signoff/edec_rev_c.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_rev_c_bench
+
+# revision C's port mends: its directed reset and stream benches pass on its
+# RTL, every case fails on the RTL without the mends (the mask case on
+# edec_eco2's), and the stream bench's own checks fail on bad input
+make rev-c-resets rev-c-resets-before rev-c-streams rev-c-streams-before rev-c-streams-test eco2-mask-before
 make edec-rev-c-place edec-rev-c-check-floorplan edec-rev-c-spare-reach-placed
 signoff run signoff/edec_rev_c.toml --early build/edec_rev_c/place.def -j "$jobs"
 
