@@ -42,8 +42,14 @@ set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 set_input_delay {*}$fab_outside -max $fab_reset_delay [get_ports fab_rst_n]
 set_input_delay {*}$fab_outside -min 0 [get_ports fab_rst_n]
 
-# Both resets are asserted asynchronously and released through their own
-# synchronizers, so their paths are bounded by one core period and have no hold check.
+# Both resets are asserted asynchronously. The assertion resets the registers
+# of its own domain and gates that domain's ports, the token outputs, whose
+# receiver shares the core reset, and for the fabric reset the bitstream
+# outputs, since the DMA is reset with the fabric. The core reset reaches the
+# fabric domain only through a synchronizer and a register (on the levels
+# without revision C's port mends it also gates the bitstream outputs at once).
+# The release reaches only the synchronizers. So these paths are bounded by one
+# core period and have no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 
