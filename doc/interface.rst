@@ -8,14 +8,18 @@ The block builds canonical prefix codes from the table packets and decodes up
 to four image groups at once, one per lane, into four credit-based token
 streams for the coefficient reconstruction block.
 
+This is the behaviour of revision C (``edec_rev_c``), the database that
+chips take. The other levels differ from it where the design review's DR-35
+to DR-38 say, the levels without the error mask fix also in DR-15, and
+``edec`` and ``edec_eco`` in the barrier rule below.
+
 Ports
 -----
 
 All inputs are sampled on the rising edge of their clock. Every output is
 driven from a register of its clock (``scan_out`` once the chains are
 stitched), and three of them then pass through a gate that holds them low
-while their side's port block is high, so that a reset pin stops the port
-without waiting for a clock edge:
+while their side's port block is high:
 
 =============== =============================== ==================
 Output          Register                        Held low by
@@ -27,13 +31,20 @@ Output          Register                        Held low by
 
 The core block is the output of the core reset's synchronizer, which
 ``core_rst_n`` sets at once and which falls on the second ``core_clk`` edge
-after the release. The fabric block is the OR of three ``fab_clk`` registers.
-These are the fabric reset's synchronizer, which ``fab_rst_n`` sets at once, a
-synchronizer of ``core_rst_n`` in the fabric domain, which ``core_rst_n`` sets
-at once, and a register that keeps the block up after a core reset until the
-core's reset request has been seen on the fabric side (a core pulse too short
-for the handshake still blocks the input). The other outputs come straight
-from their registers.
+after the release, so the core reset pin stops the token streams without
+waiting for a clock edge. The token receiver shares the core reset.
+
+The fabric block is the OR of three ``fab_clk`` registers. The fabric reset's
+synchronizer, which ``fab_rst_n`` sets at once, stops the input without
+waiting for an edge, because the read DMA is reset with the fabric. The read
+DMA is not reset with the core, so a core reset reaches the input only at
+``fab_clk`` edges. A synchronizer in the fabric domain, which ``core_rst_n``
+sets at once, catches a pulse of any length, and a ``fab_clk`` register takes
+it from there. A third register keeps the block up until the core's reset
+request has been seen on the fabric side. So after ``core_rst_n`` falls,
+``bs_ready`` and ``bs_room`` change only at ``fab_clk`` edges, and they are
+low from the fourth edge at the latest (from the second, unless the register
+misses the first edge). The other outputs come straight from their registers.
 
 ===================== ===== ========= ======= ====================================================
 Port                  Dir   Clock     Edge    Meaning
@@ -110,8 +121,10 @@ or when a packet with ``first`` finds the lane's last group still open (no
 and no barrier waits for it.
 
 Configuration and table packets are barriers. Each waits at the head of the
-input until every group that was opened has sent its end marker, and group
-data behind a table packet waits until the build has ended. The DMA must not
+input until every group that was opened has ended, that is, until its lane has
+queued the end marker. A marker that withheld credits hold back may leave
+after tokens of later groups on other streams. Group data behind a table
+packet waits until the build has ended. The DMA must not
 place a barrier between the first and last packets of a group, since that
 barrier would then wait for ever. Otherwise packets are taken in arrival
 order. A group-data packet waits at the head of the input only until its
@@ -127,8 +140,7 @@ Barrier with an open group (release 1.2, ``edec_eco2``)
 A group is open on a lane from the packet with ``first`` that the block takes
 until the packet with ``last``. A configuration or table packet that reaches the
 head of the input while groups are open cuts them, on every such lane at once,
-and then waits as before until every group that was opened has sent its end
-marker.
+and then waits as before until every group that was opened has ended.
 
 * The cut ends the group's data: the group's bitstream is the payload words
   taken before the barrier. The lane decodes them as usual. When a token needs
@@ -154,9 +166,8 @@ marker.
   reserved, so ``bs_room`` is not changed by it. The cut waits at the head until
   every cut lane's FIFO has room for that entry.
 * After a fabric reset, a barrier also waits until every lane has ended the
-  groups that the reset aborted, including end markers that withheld credits
-  hold back. A group opened after the reset therefore never meets an end
-  marker or a flush from before it.
+  groups that the reset aborted. A group opened after the reset therefore
+  never meets an end marker or a flush from before it.
 
 Lane room
 ~~~~~~~~~
@@ -215,7 +226,8 @@ and 3.5 (complex), with these choices:
 * Codes 16 and 17 repeat as in section 3.5, including the extended count of
   consecutive repeats, and the previous nonzero length starts at 8.
 * Reading a complex code stops when the symbol space (32,768) is used up or the
-  alphabet ends. The space must then be exactly used.
+  alphabet ends. The space must then be exactly used. A length that over-uses
+  the space also stops the reading, and the build fails with reason 1.
 * A code with one symbol (a simple code with NSYM = 1, or an alphabet of one)
   has code length 0 and consumes no bits when decoded.
 * Canonical code words are assigned by increasing length, then increasing
@@ -224,8 +236,10 @@ and 3.5 (complex), with these choices:
 The build fails with status code 1 on the first fault, and the tables stay
 invalid until a later table packet builds without one. A fault found before the
 first cluster is reported with cluster 0. A simple code's symbols are checked
-against the alphabet as they are read, and for repeats after the last one. At
-the end of each cluster's code, completeness is checked before capacity.
+against the alphabet as they are read, and for repeats right after the last
+one, before the tree-select bit is read. So symbols 3, 3, 25, 1 in an alphabet
+of 20 fail with reason 4, at the 25. At the end of each cluster's code,
+completeness is checked before capacity.
 
 ====== ============= ==================================================================================
 Reason Name          Cases
@@ -237,6 +251,17 @@ Reason Name          Cases
                      num_clusters, msb_in_token + lsb_in_token above the split exponent, a simple
                      code's symbol at or above the alphabet size, or a repeat beyond the alphabet
 ====== ============= ==================================================================================
+
+A build that succeeds ends, with the tables valid, at most
+``129 W + 17 S + 134 C + 114`` ``core_clk`` cycles after the later of two
+cycles: the one in which the packet's last word is taken at the port, and the
+one in which the packet leaves the head of the input. Here W is the payload's
+words, S its coded symbols as reason 2 counts them, and C its clusters. For
+example, a table of 11 words with 195 coded symbols in 4 clusters ends within
+5,384 cycles. A build that fails ends within the same bound counted up to its
+fault, except where a code-length code with one nonzero length reads its
+symbols with zero bits. Such a build then walks the alphabet at up to two
+cycles a symbol before it fails (131,072 cycles for 65,536 symbols).
 
 Decoding
 --------
@@ -291,12 +316,16 @@ high. The stream may send only while it holds a credit, and each token takes
 one. The receiver returns a credit with one cycle of ``tokN_credit`` high for
 each entry it frees. Its depth is 8, so each stream starts with 8 credits after
 a core reset. Credits beyond 8, and credits during a core reset, are ignored.
+A credit is beyond 8 when the receiver holds no token at the edge that samples
+it. A token that moves at that edge is not yet held.
 
 Status words
 ------------
 
 Status words leave on stream 0 with context 255, between lane 0's tokens. Their
-order against tokens on any stream is free.
+order against tokens on any stream is free. Status words of one source (the
+packet unit, the table builder, or one lane) leave in the order they were
+raised. Words of different sources may leave in any order.
 
 ====== ==================== ========================================================
 Code   Name                 Cause
@@ -337,16 +366,24 @@ only after the other end has seen it, so a pulse of any length resets both.
 two releases.
 
 A core reset alone clears all decoding state, the configuration and the
-tables. The fabric end then drops the rest of the packet that it was receiving,
-with ``bs_ready`` high, and takes the next header as a header. The token
-receiver shares the core reset.
+tables. The input may still take words at the first three ``fab_clk`` edges
+after ``core_rst_n`` falls (see Ports). Every word taken before the fabric
+block rises, a header included, belongs to what the fabric end drops, and none
+of it reaches the core. The fabric end then drops the rest of the packet that
+it was receiving, with ``bs_ready`` high, and takes the next header as a
+header. A DMA that starts a new stream after a core reset must therefore wait
+until ``bs_ready`` has been low, or its first words can be dropped with the
+old packet.
 
 A fabric reset alone resets the read DMA with it, which starts again at a
 packet header. In the core domain it aborts every group that has not ended,
 including groups whose data still wait in a lane FIFO (status code 7 and an
 end marker with bit 31 set), empties the lane FIFOs, ends a table build in
 progress (status code 1, reason 3) and marks the tables invalid, so group data
-is refused until a table packet builds. The configuration is kept.
+is refused until a table packet builds. The configuration is kept. A packet
+that has not been taken when the reset reaches the core, a barrier waiting at
+the head included, is dropped, so software sends its configuration again after
+a fabric reset.
 
 A group that has already ended keeps its end at a fabric reset, even when the
 packet with ``last`` has not been taken. A group that has sent all its
