@@ -49,6 +49,14 @@ Release 1.7 (revision C's database signed off at 900 MHz, level
 plan against the released project. They are covered by the level's sign-off
 run, its checks and the release run.
 
+Revision C's port mends brought DR-35 to DR-40: five faults of the released
+function seen at the ports with legal input, and a rule of the interface
+specification that the design does not keep and need not. They are covered
+by the directed benches of revision C (``make rev-c-resets rev-c-streams``),
+each of whose cases fails on the RTL without the mends (``make
+rev-c-resets-before rev-c-streams-before eco2-mask-before``), and by the
+sign-off runs of the new layout.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -562,3 +570,66 @@ run, its checks and the release run.
        sign-off and the checks start after every build has ended.
      - the release run from a fresh clone, with every level's netlist and
        final DEF byte-identical to a serial build (``runs/release_1_7.rst``)
+
+   * - DR-35
+     - A fabric reset whose one-cycle ``fabric_abort`` reaches a lane in the
+       cycle it leaves DROP after a group's end marker is lost: DROP picks
+       its next state from the old ``flushing``, and IDLE tests only the
+       pulse, so the next group decodes whole and no code 7 comes. In other
+       timings the next table is taken for 8 of 16 words and the input
+       hangs, or a group decodes against the wrong tables.
+     - high
+     - The lane takes the abort from the pulse or ``flushing`` in DROP and
+       IDLE.
+     - ``make rev-c-resets``, cases of a fabric reset swept over the end of
+       a 40-value group ahead of groups of 164 and 124 values
+   * - DR-36
+     - A core reset that falls 20 to 540 ps before a ``fab_clk`` edge drops
+       ``bs_ready`` between the read DMA's view, 560 ps before the edge, and
+       the edge. The DMA counts the word as taken and the block does not,
+       so the block frames the stream one word off until a fabric reset.
+     - high
+     - A ``fab_clk`` register between the core reset's fabric synchronizer
+       and the port gate, so the ports change only at edges. The interface
+       specification lets off three edges and drops every word taken
+       before the block rises.
+     - ``make rev-c-resets``, a core reset swept over 20 to 540 ps before an
+       edge in a bad packet, with the DMA judging ``bs_ready`` 560 ps early
+   * - DR-37
+     - A credit raised while the receiver holds nothing, at an edge where a
+       token starts, is added a cycle later to a count that the token has
+       already lowered, so the clamp at 8 misses it and a 9th token goes to
+       a full receiver.
+     - high
+     - A credit counts only while the receiver holds a token, as the
+       interface specification now defines "beyond 8".
+     - ``make rev-c-streams``, a stray credit swept over the edges around a
+       group's first token on each stream
+   * - DR-38
+     - A simple code with symbols 3, 3, 25, 1 in an alphabet of 20 fails
+       with reason 1, because repeats were judged as each symbol was read.
+       Brotli's order judges 25 against the alphabet first (reason 4).
+     - medium
+     - Repeats are remembered and judged after the last symbol, before the
+       tree-select bit. The model follows the same order.
+     - ``make rev-c-streams``, four simple codes with repeats and a symbol
+       beyond the alphabet in each order
+   * - DR-39
+     - ``edec_eco2``, which was offered to a 900 MHz chip with committed
+       masks, still has DR-15: twelve bad packets each followed by a
+       configuration that sets and then clears ``error_mask`` bit 4 lose
+       most of the unmasked words and pass most of the masked ones.
+     - high
+     - No metal-only fix is possible on ``edec_eco2``, which has no spare
+       cells, so a 900 MHz chip takes revision C (``edec_rev_c_900``).
+     - ``make eco2-mask-before`` fails the case on ``edec_eco2``'s RTL and
+       ``make rev-c-streams`` passes it on revision C
+   * - DR-40
+     - The interface specification made a barrier wait until every group
+       had sent its end marker. The design lets a barrier pass once each
+       lane has queued the marker, so a marker that withheld credits hold
+       back can leave after tokens of a later group on another stream.
+     - low
+     - The specification takes the design's rule. Each stream keeps its
+       order, and the input does not depend on one receiver's credits.
+     - the cut run's barrier cases on revision C (``+test=cut``)

@@ -111,6 +111,30 @@ Signal                           Meaning
 ``scratch_enable``, ``_write``   access lane 0's history, ``scratch_select`` 0 for u_hist0, 1 for u_hist1
 ================================ ======================================================
 
+The interface specification bounds a build by ``129 W + 17 S + 134 C + 114``
+core cycles. We count it from the builder's state machine, state by state:
+
+* The window loads a word when 10 bits or fewer are left, in a cycle that
+  reads no field, and drops unread words one a cycle: W.
+* Reading a symbol's length takes two cycles for a literal and four for a
+  repeat code (decode, count, delta, check), and each takes at least one bit
+  of a build that succeeds, so zero literals and repeats cost at most 128 W.
+* Each list entry is scanned once per code length in use (at most 15) and
+  added in up to two cycles: 17 S.
+* A cluster's fields, its code-length code (18 lengths, read and assigned),
+  its limits and bases (15 cycles each) and four drain cycles per scan pass
+  come to at most 74 + 4 x 15: 134 C.
+* The packet's fields, up to 96 context map entries, the finish and the
+  drain take at most 109 cycles, and the crossing adds at most one
+  ``fab_clk`` cycle and three core edges: 114.
+
+A one-off check in the simulator, which the project does not keep, timed
+every build of the test cases and of the cut run's cases on revision C. Each
+matched these per-state counts exactly, and the tightest came to 0.87 of the
+bound's finer form
+``W + (K + 2) S + 2 Z + 4 R + (4 K + 74) C + 114``, with K the code lengths in
+use, Z the zero literals and R the repeats.
+
 Lane FIFOs
 ----------
 
@@ -129,6 +153,10 @@ On ``fabric_abort`` the packet unit forgets its open groups and pushes nothing
 more until a table packet builds. Each lane aborts its group in progress, then
 takes every entry left in its FIFO until the FIFO is empty, and ends each group
 whose START it meets there with status code 7 and an aborted end marker.
+The pulse lasts one cycle, so a lane that ends a group or its flush in that
+cycle must take it from the pulse itself and not from its own ``flushing``,
+which the pulse sets only at the edge (revision C, see `Port mends of
+revision C`_).
 
 Token loop
 ----------
@@ -427,9 +455,9 @@ The change is a patch. ``eco/rtl.patch``, ``eco/model.patch`` and
   the following step (``cut_owed``). The late ``pop`` then stays off any new
   adder, and ``bs_room`` never counts the unreserved entry.
 * Groups still to end survive a fabric reset in the parser's outstanding
-  count. A barrier after the reset then waits for the aborted groups' end
-  markers, also where withheld credits hold them back, so no new group meets
-  a late marker or the lane's flush.
+  count. A barrier after the reset then waits until the aborted groups have
+  ended on their lanes, so no new group meets a late marker or the lane's
+  flush.
 
 The ECO netlist is built by ``scripts/eco_patch.py``. It simulates the kit
 update's netlist and the patched RTL's synthesis (same script as the released
@@ -713,9 +741,8 @@ Release 1.7
 
 Release 1.7 adds level ``edec_rev_c_900``, which signs revision C's
 database off at the 900 MHz grade. Nothing is built for it. It judges
-``edec_rev_c``'s synthesized netlist, final DEF and GDS as release 1.6 built
-them, so a chip with new masks takes one database for this block at either
-grade, and ``edec_eco2`` stays for a 900 MHz chip whose masks are committed.
+``edec_rev_c``'s synthesized netlist, final DEF and GDS, so a chip takes one
+database for this block at either grade.
 
 Constraints at 900 MHz
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -762,6 +789,38 @@ files only through a phony target, so a chain runs one target at a time. Sign-of
 of other levels that no make rule names, so they start only after every
 build has ended. The sign-off runs keep two at a time on seven cores each,
 which already keeps every core busy.
+
+Port mends of revision C
+------------------------
+
+Revision C's RTL carries four mends of the function at the ports, in a patch
+of their own after its lane change (``eco/rev_c/rtl_ports.patch``), and
+revision C is laid out again from it. The model follows the simple code's
+order (``eco/rev_c/model.patch``). The other levels keep their RTL, and with
+it the four faults (the design review, DR-35 to DR-38).
+
+* The lane takes ``fabric_abort`` from ``aborting``, the pulse or its own
+  ``flushing``. DROP then goes to FLUSH in the pulse's cycle, and IDLE aborts
+  a START that it meets while flushing.
+* The fabric block takes the core reset from a ``fab_clk`` register behind
+  the core reset's synchronizer in the fabric domain, so ``bs_ready`` and
+  ``bs_room`` change only at ``fab_clk`` edges. The read DMA samples them
+  560 ps before the edge, and a port that fell in between would count one
+  word differently on each side. The register samples an asynchronous
+  assertion once a reset. A late value has the rest of the cycle, about
+  650 ps or many times a flop's resolution time, to settle before the DMA
+  samples the port. The synchronizer holds the reset for two edges after
+  the release, so one that the register misses at an edge is taken at the
+  next. Words taken at the edges before the block rises are framed as
+  before, and the crossing's clear and the drop after the reset discard
+  them, headers included.
+* A stream counts a credit only while the receiver holds a token: the
+  stream's credits, the credit taken at the edge before (``credit_in``) and
+  the token on the port (``valid_q``) sum to less than 8. Credits then never
+  exceed 8, so the count needs no clamp.
+* The builder remembers a repeated simple-code symbol (``simple_repeat``)
+  and fails with reason 1 only at the last symbol, after that symbol's
+  alphabet check and before the tree-select bit.
 
 Test
 ----
