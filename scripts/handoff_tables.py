@@ -205,8 +205,9 @@ PREAMBLE = """\
 Clock and memory tables of the handed databases
 ===============================================
 
-The chip takes one of the handed databases, and each has its own clock
-trees and memory paths, so the figures below are given per database. The
+Each handed database has its own clock trees and memory paths, so the
+figures below are given per database. Chips take ``edec_rev_c`` at either
+grade, and the others were handed with earlier releases. The
 clock table comes from the clock report at each corner with the database's
 view SPEF (insertion delay at the registers, clock gates and memories left
 out, and the range over the memories' clock pins). The skew is the spread
