@@ -39,7 +39,12 @@ failed the lock check alone, because the lock now holds release 1.7's
 limits, and the run stopped there (``release_1_7.rst``). The
 edec_rev_c_900 rows time revision C's database at 1.111 ns. The tables of
 edec_eco2, edec_metal and edec_rev_b before release 1.7's run came from
-sign-off runs of the parasitics check alone, which have no row.
+sign-off runs of the parasitics check alone, which have no row. The
+"port mends" rows are revision C laid out again from its mended RTL
+(``port_mends.rst``): the flow's own extraction at SS and hold at FF on the
+final database with the router's check of the whole layout, then the
+recorded sign-off runs at both grades, which are the figures in the
+README.
 
 =============================== ============ ============= ============ ====== ========= ===== ======Run                             Stage        core_clk WNS  fab_clk WNS  TNS    Hold      Overf DRC   Area (um2)
 =============================== ============ ============= ============ ====== ========= ===== =============
@@ -148,6 +153,10 @@ release 1.7, edec_metal (clean) sign-off     +57.1 ps      pass         0      +
 release 1.7, edec_rev_b (clean) sign-off     +41.3 ps      pass         0      +7.9 ps   0     0     29,691
 release 1.7, edec_rev_c (clean) sign-off     +35.9 ps      pass         0      +8.1 ps   0     0     29,655
 release 1.7, edec_rev_c_900     sign-off     +146.9 ps     pass         0      +8.1 ps   0     0     29,655
+edec_rev_c port mends           global route +11.3 ps      +236.6 ps    0      n/a       0     n/a   29,678
+edec_rev_c port mends           final        +18.4 ps      +241.6 ps    0      +10.3 ps  0     0     29,678
+edec_rev_c port mends, recorded sign-off     +30.2 ps      pass         0      +8.9 ps   0     0     29,678
+edec_rev_c_900 port mends, rec. sign-off     +141.2 ps     pass         0      +8.9 ps   0     0     29,678
 =============================== ============ ============= ============ ====== ========= ===== =============
 
 Records
@@ -235,5 +244,8 @@ Records
   before-and-after table and the clean release run.
 * ``release_1_7.rst``: release 1.7, revision C's database at 900 MHz, with
   setup by class, power beside ``edec_eco2`` and the release run's phases.
+* ``port_mends.rst``: revision C's port mends, their directed benches
+  before and after, and the new layout's recorded sign-off runs beside
+  release 1.7's.
 * ``signoff.csv``: the figures of the latest recorded runs of the levels,
   written by the sign-off command.

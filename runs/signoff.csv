@@ -91,34 +91,34 @@ edec_rev_b,timed_endpoints,57276
 edec_rev_b,wire_length_um,527977
 edec_rev_c,bench_cycles,18391
 edec_rev_c,bench_tokens_per_cycle,0.965
-edec_rev_c,cell_area_um2,8779.22
+edec_rev_c,cell_area_um2,8801.79
 edec_rev_c,core_area_um2,53561.1
 edec_rev_c,die_area_um2,54586.1
 edec_rev_c,excepted_endpoints,436
 edec_rev_c,exceptions,8
-edec_rev_c,hold_slack_ns,0.008104
+edec_rev_c,hold_slack_ns,0.008903
 edec_rev_c,max_delays_ns,11
 edec_rev_c,period_ns,1
-edec_rev_c,power_mw,135.515
-edec_rev_c,setup_slack_ns,0.035874
-edec_rev_c,synth_cells,51433
-edec_rev_c,timed_endpoints,57324
-edec_rev_c,wire_length_um,521588
+edec_rev_c,power_mw,135.441
+edec_rev_c,setup_slack_ns,0.030189
+edec_rev_c,synth_cells,51707
+edec_rev_c,timed_endpoints,57332
+edec_rev_c,wire_length_um,526952
 edec_rev_c_900,bench_cycles,18387
 edec_rev_c_900,bench_tokens_per_cycle,0.965
-edec_rev_c_900,cell_area_um2,8779.22
+edec_rev_c_900,cell_area_um2,8801.79
 edec_rev_c_900,core_area_um2,53561.1
 edec_rev_c_900,die_area_um2,54586.1
 edec_rev_c_900,excepted_endpoints,436
 edec_rev_c_900,exceptions,8
-edec_rev_c_900,hold_slack_ns,0.008104
+edec_rev_c_900,hold_slack_ns,0.008903
 edec_rev_c_900,max_delays_ns,11.111
 edec_rev_c_900,period_ns,1.111
-edec_rev_c_900,power_mw,128.307
-edec_rev_c_900,setup_slack_ns,0.146874
-edec_rev_c_900,synth_cells,51433
-edec_rev_c_900,timed_endpoints,57324
-edec_rev_c_900,wire_length_um,521588
+edec_rev_c_900,power_mw,128.242
+edec_rev_c_900,setup_slack_ns,0.141189
+edec_rev_c_900,synth_cells,51707
+edec_rev_c_900,timed_endpoints,57332
+edec_rev_c_900,wire_length_um,526952
 edec_spare,bench_cycles,18391
 edec_spare,bench_tokens_per_cycle,0.965
 edec_spare,cell_area_um2,8882.34
