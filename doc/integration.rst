@@ -16,8 +16,7 @@ Views
 The build writes one set of views for the baseline, one for the ECO that
 re-closed the block after the late kit update, and one for the functional ECO
 of release 1.2 on that database (level ``edec_eco2``, ``build/edec_eco2/``).
-The chip takes the release 1.2 set (see `Release 1.2 behaviour`_), and
-release 1.3 adds the set of a 1 GHz grade (``build/edec_1g/``, ``make
+Release 1.3 adds the set of a 1 GHz grade (``build/edec_1g/``, ``make
 edec-1g``, see `The 1 GHz grade`_). The set
 of the kit update (``build/edec_eco/``) remains the one of release 1.1. Both
 are timed and extracted with the updated kit's Liberty files and extraction
@@ -103,8 +102,8 @@ decodes exactly as on release 1.1.
 The cut waits at the input until every cut lane's FIFO has room for its
 entry. A receiver must therefore not hold one stream's credits until
 another stream's end marker arrives, or a cut that involves both lanes
-waits as long as it does. After a fabric reset, barriers also wait for the
-end markers of the aborted groups, which withheld credits can hold back.
+waits as long as it does. After a fabric reset, barriers also wait until the
+aborted groups have ended on their lanes.
 
 The 1 GHz grade
 ---------------
@@ -138,10 +137,8 @@ What the chip changes to take the faster grade:
   ``edec_eco2``) and 657 on the fabric chain, and the scan shift runs at
   10 ns as before.
 
-Which database is which grade: ``edec_eco2`` (``build/edec_eco2/``) is the
-900 MHz grade that the chip holds; ``edec_1g`` (``build/edec_1g/``) is the
-1 GHz grade. ``edec`` and ``edec_eco`` are the 900 MHz levels of releases 1.0
-and 1.1 without release 1.2's function.
+``edec`` and ``edec_eco`` are the 900 MHz levels of releases 1.0 and 1.1
+without release 1.2's function.
 
 The metal-only ECO
 ------------------
@@ -163,15 +160,11 @@ first, because its database is read from the spliced DEF. Power and IR drop
 are 135.96 mW for the workload at TT and 1 GHz and 1.82% with the same bumps,
 for both levels. Nothing else changes for the chip against ``edec_1g``.
 
-Which database is which grade: ``edec_eco2`` is the 900 MHz grade and
-``edec_metal`` the 1 GHz grade that the chip takes. ``edec_1g`` and
-``edec_spare`` are 1 GHz levels without the fix, and ``edec_spare`` is
-``edec_metal``'s base. The error mask fault DR-15 is carried by ``edec``,
-``edec_eco``, ``edec_eco2``, ``edec_1g`` and ``edec_spare``: on those a bad
-or refused packet directly followed by a configuration that changes
-``error_mask`` is judged by the new mask about five times in six. Only
-``edec_metal`` is free of it, so a chip that keeps ``edec_eco2`` should not
-change ``error_mask`` right behind a packet that can raise code 5 or 6.
+``edec_1g`` and ``edec_spare`` are 1 GHz levels without the fix, and
+``edec_spare`` is ``edec_metal``'s base. The error mask fault DR-15 is carried
+by ``edec``, ``edec_eco``, ``edec_eco2``, ``edec_1g`` and ``edec_spare``: on
+those a bad or refused packet directly followed by a configuration that
+changes ``error_mask`` is judged by the new mask about five times in six.
 
 Revision B
 ----------
@@ -185,20 +178,7 @@ slot. What differs for the chip is in the layout: hold is held at +6 ps or
 more at every corner and mode in sign-off, which leaves the 4 to 6 ps that
 flat timing of the chip loses inside a copy, and no M1 to M4 shape of the
 block stands within the keep-out halo (see `Keep-out`_). Its base masks are
-its own, so a chip that has committed ``edec_spare``'s base layers keeps
-``edec_metal``.
-
-Which database to take:
-
-============================== ==================================================
-Chip                           Database
-============================== ==================================================
-900 MHz, release 1.2 function  ``edec_eco2`` (keeps DR-15, setup +18.1 ps)
-1 GHz, base masks committed    ``edec_metal`` (hold +2.6 ps at TT, under the
-                               chip's 4 to 6 ps)
-1 GHz, new masks               ``edec_rev_b``, superseded by ``edec_rev_c``
-                               (`Revision C`_)
-============================== ==================================================
+its own.
 
 Revision C
 ----------
@@ -216,21 +196,9 @@ extra-bit count from the symbol memory's read data, so the lane's function
 at the ports, its token loop and every cycle count are unchanged while the
 memory paths are shorter. Its memory clocks differ too: the symbol memories
 are clocked about 25 ps ahead of their lanes' registers instead of 40, and
-the descriptor memories about 100 ps instead of 90 (66 to 111 ps as built).
+the descriptor memories about 100 ps instead of 90 (66 to 102 ps as built).
 Its clock table at SS, TT and FF is in the `clock and memory tables of the
 handed databases <integration_budgets.rst>`__.
-
-Which database to take:
-
-============================== ==================================================
-Chip                           Database
-============================== ==================================================
-900 MHz, release 1.2 function  ``edec_eco2`` (keeps DR-15, setup +18.1 ps)
-1 GHz, base masks committed    ``edec_metal`` (hold +2.6 ps at TT, under the
-                               chip's 4 to 6 ps, and memory paths 51.9 ps
-                               short at the 1.6 derate)
-1 GHz, new masks               ``edec_rev_c``
-============================== ==================================================
 
 ``edec_rev_b`` is superseded by ``edec_rev_c``. It stays buildable and
 signed off at its own limits, but at the 1.6 derate its symbol memory's read
@@ -249,13 +217,14 @@ database), so it drops into the 900 MHz slot. Hold, cells and the layout are
 revision C's, with the error mask fix and the hold goal of +6 ps at every
 corner. Its clock and memory tables at 1111 ps are in the `clock and memory
 tables of the handed databases <integration_budgets.rst>`__. Power for the
-workload at TT and 900 MHz is 128.31 mW, 1.32 mW a copy (2.64 mW a chip)
+workload at TT and 900 MHz is 128.24 mW, 1.25 mW a copy (2.50 mW a chip)
 above ``edec_eco2``'s 126.99 mW, mostly in the clock tree that the 1 GHz
-build took, and the static drop with the same bumps is 1.42% on VDD and
-1.72% on VSS (``runs/release_1_7.rst``).
+build took, and the static drop with the same bumps is 2.38% on VDD and
+2.18% on VSS (``runs/port_mends.rst``).
 
 The Liberty views, LEF and SPEF of ``build/edec_rev_c/views/`` serve both
-grades, because the views hold the block's arcs and not its clock. The chip
+grades, because the views hold the block's arcs and not its clock. The views that a chip
+takes are these (see `Which database to take`_). The chip
 times the block with these constraints at each grade:
 
 ========================================= =========== ===========
@@ -274,19 +243,34 @@ The budgets count from the mean clock arrival at the block's registers, as
 in `Clocks and port budgets`_, and the block's insertion delays are the same
 at both grades.
 
-Which database to take:
+Which database to take
+----------------------
 
-============================== ==================================================
-Chip                           Database
-============================== ==================================================
-900 MHz or 1 GHz, new masks    ``edec_rev_c``, one GDS signed off as
-                               ``edec_rev_c_900`` and ``edec_rev_c``
-900 MHz, committed masks       ``edec_eco2`` (keeps DR-15, and its worst memory
-                               path is 13.1 ps short at the 1.6 derate)
-1 GHz, committed base masks    ``edec_metal`` (hold +2.6 ps at TT, under the
-                               chip's 4 to 6 ps, and memory paths 51.9 ps
-                               short at the 1.6 derate)
-============================== ==================================================
+Revision C carries four mends of the function at the ports (the plan,
+section "Port mends of revision C"). A fabric reset that reaches a lane in
+the cycle its group ends still aborts the groups behind it, a core reset
+reaches ``bs_ready`` and ``bs_room`` only at ``fab_clk`` edges, a credit
+beyond 8 is ignored also when a token starts at its edge, and a simple
+code's repeat is reported only after every symbol's alphabet check. Every
+other level keeps these four faults (DR-35 to DR-38 of the design review),
+and ``edec_eco2`` also keeps DR-15. The mends need new base layers, because
+the core reset's register and the builder's repeat flag are new flops and
+``edec_eco2`` has no spare cells, and no metal-only ECO of them was made on
+``edec_spare``'s spare groups. So every chip takes revision C, with new
+masks:
+
+============ ====================================================
+Chip         Database
+============ ====================================================
+900 MHz      ``edec_rev_c``, signed off as ``edec_rev_c_900``
+1 GHz        ``edec_rev_c``
+============ ====================================================
+
+Its ports, pins, their order and the outline are ``edec_eco2``'s and
+``edec_metal``'s (sign-off's frozen checks), so it drops into either slot
+without a change of the chip's floorplan. A DMA that restarts its stream
+after a core reset must wait until ``bs_ready`` has been low (the interface
+specification, Resets).
 
 Copies and placement
 --------------------
