@@ -14,10 +14,13 @@ kit with the same die, pins and keep-out. The chip carries two copies and
 took the ``edec_eco2`` database at 900 MHz or the ``edec_1g`` database at
 1 GHz. Release 1.4 adds a base with spare cells at 1 GHz (``edec_spare``) and
 a metal-only ECO on it (``edec_metal``), which fixes the error mask fault and
-is the database that the chip now takes at 1 GHz. Release 1.5 adds
+was the database that the chip took at 1 GHz. Release 1.5 adds
 revision B of that base (``edec_rev_b``), built afresh from the fixed RTL
 with hold held at +6 ps on the routed extraction and a halo around the
-keep-out, for a chip that makes new masks.
+keep-out, for a chip that makes new masks. Releases 1.6 and 1.7 add
+revision C at 1 GHz and 900 MHz, and release 1.8 lays it out again with
+four mends of the function at the ports, so every chip now takes
+``edec_rev_c``.
 
 ========================= ======= ========== ================================
 Level                     Release Core clock Built by
@@ -116,6 +119,50 @@ flow's figure) from the before-and-after table of ``runs/release_1_3.rst``,
 which read ``edec_eco2``'s figures on release 1.2's clean release run or on a
 build of release 1.2's flow with the same final DEF. Its port-register skew
 for ``edec_eco2`` is the baseline's row above.
+
+Release 1.8
+-----------
+
+Release 1.8 (record ``runs/release_1_8.rst``) lays revision C out again from
+its RTL with four mends of the function at the ports, and signs that one
+database off at both grades as ``edec_rev_c`` and ``edec_rev_c_900``
+(``runs/port_mends.rst``). No level is added, and no other level's sources,
+settings or constraints change:
+
+* The lane takes a fabric abort from the pulse or its own flush flag, so a
+  pulse in the cycle in which a group ends still aborts the groups behind it
+  (DR-35).
+* A core reset reaches ``bs_ready`` and ``bs_room`` through a ``fab_clk``
+  register, so they change only at edges, and every word taken before the
+  block rises is dropped (DR-36). The locked base bench lets off the first
+  three ``fab_clk`` edges.
+* A stream counts a credit only while its receiver holds a token (DR-37).
+* A simple code's repeats fail after its last symbol, before the
+  tree-select bit, and the model follows (DR-38).
+
+Directed benches fail every case without the mends and pass it with them,
+and CI runs them. CI also holds ``edec_metal``'s and ``edec_rev_c_900``'s
+constraints to their limits by early sign-off. The interface specification
+states the barrier's end-marker rule as the design keeps it (DR-40), the
+order of status words, a complex code's over-used space, the build time,
+what a credit beyond 8 is and what a fabric reset drops.
+
+``edec_eco2`` and ``edec_metal`` are no longer offered, because the mends
+need new base layers (DR-39). Every chip takes ``edec_rev_c``.
+
+Closed with release 1.8: DR-35 to DR-40; revision C's new layout with its
+sign-off at both grades; the directed benches and their runs before the
+mends; early sign-off of every level in CI.
+
+Open with release 1.8:
+
+* Revision C's IR drop rose to 2.62% on VDD at 1 GHz, at a spot where 11
+  memory clock feed buffers stand beside one tree buffer.
+* The locked bench's ``core_reset`` run offers a header at the release of
+  a one-cycle core pulse, which the interface specification no longer
+  allows, and passes at the bench's clock phases only.
+* ``underrun_held`` has still never been seen to fire, the memory figures
+  and power stay estimates, and the other levels keep the four faults.
 
 Release 1.7
 -----------

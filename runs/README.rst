@@ -157,6 +157,15 @@ edec_rev_c port mends           global route +11.3 ps      +236.6 ps    0      n
 edec_rev_c port mends           final        +18.4 ps      +241.6 ps    0      +10.3 ps  0     0     29,678
 edec_rev_c port mends, recorded sign-off     +30.2 ps      pass         0      +8.9 ps   0     0     29,678
 edec_rev_c_900 port mends, rec. sign-off     +141.2 ps     pass         0      +8.9 ps   0     0     29,678
+release 1.8, edec (clean)       sign-off     +109.5 ps     pass         0      +8.5 ps   0     0     29,575
+release 1.8, edec_eco (clean)   sign-off     +103.4 ps     pass         0      +9.7 ps   0     0     29,576
+release 1.8, edec_eco2 (clean)  sign-off     +18.1 ps      pass         0      +9.8 ps   0     0     29,621
+release 1.8, edec_1g (clean)    sign-off     +74.3 ps      pass         0      +9.6 ps   0     0     29,620
+release 1.8, edec_spare (clean) sign-off     +57.1 ps      pass         0      +2.6 ps   0     0     29,758
+release 1.8, edec_metal (clean) sign-off     +57.1 ps      pass         0      +2.6 ps   0     0     29,758
+release 1.8, edec_rev_b (clean) sign-off     +41.3 ps      pass         0      +7.9 ps   0     0     29,691
+release 1.8, edec_rev_c (clean) sign-off     +30.2 ps      pass         0      +8.9 ps   0     0     29,678
+release 1.8, edec_rev_c_900     sign-off     +141.2 ps     pass         0      +8.9 ps   0     0     29,678
 =============================== ============ ============= ============ ====== ========= ===== =============
 
 Records
@@ -247,5 +256,7 @@ Records
 * ``port_mends.rst``: revision C's port mends, their directed benches
   before and after, and the new layout's recorded sign-off runs beside
   release 1.7's.
+* ``release_1_8.rst``: release 1.8, revision C laid out again with its port
+  mends, with setup by class and the release run's phases.
 * ``signoff.csv``: the figures of the latest recorded runs of the levels,
   written by the sign-off command.

@@ -118,3 +118,32 @@ beside a macro::
 It stays under the specification's 3%, and nothing was changed for it.
 Spreading those buffers would take a change of the memory clock stage, which
 every level shares.
+
+Table build time
+----------------
+
+The interface specification's bound on a table build,
+``129 W + 17 S + 134 C + 114`` core cycles, comes from the builder's state
+machine (the plan, section "Table writes and builder scratch"). A one-off
+run in the simulator checked it on revision C's RTL, with a monitor bound
+into the block that the project does not keep. It timed the 53 builds that
+succeed in the test cases and the cut run's cases at 1.0 and 1.111 ns, with
+six tables of its own at the extremes, and every build's cycles matched the
+count state by state:
+
+============================== ===== ===== == ========= ========= ==========
+Table                          W     S     C  measured  finer     129 W + 17 S
+                                                        bound     + 134 C + 114
+============================== ===== ===== == ========= ========= ==========
+medium (stalls, noroom)        11    195   4  1,499     1,719     5,384
+workload                       13    155   5  1,531     2,506     5,096
+codes (from the port)          100   1,024 64 2,142     27,554    38,998
+14 code lengths, 1,024 symbols 3     1,024 1  15,535    16,651    18,043
+============================== ===== ===== == ========= ========= ==========
+
+The finer bound is ``W + (K + 2) S + 2 Z + 4 R + (4 K + 74) C + 114`` with
+K the code lengths in use, Z the zero literals and R the repeats. A failed
+build stops at its fault and mostly ends sooner, but a code-length code with
+one nonzero length reads its symbols with zero bits: a two-word table with
+an alphabet of 8,193 took 16,435 cycles before failing with reason 1, which
+the specification now states. Builds with a full status queue were not run.
