@@ -166,6 +166,7 @@ kit-update: $(KIT_UPDATE_DIR)/setRC.tcl
 eco: $(ECO_DIR)/final.gds $(foreach corner,$(CORNERS),$(ECO_VIEW_DIR)/edec_$(corner).lib) $(ECO_VIEW_DIR)/edec.lef
 
 $(KIT_UPDATE_DIR)/setRC.tcl: scripts/kit_update.py
+	mkdir -p $(KIT_UPDATE_DIR)
 	python3 scripts/kit_update.py --out $(KIT_UPDATE_DIR) 2>&1 | tee $(KIT_UPDATE_DIR).log
 
 # The ECO reads the signed-off database and writes its own folder.
