@@ -40,6 +40,10 @@ holds them to the release bars::
 
     make signoff SIGNOFF_FLAGS=--release
 
+At the commits of releases 1.0 to 1.8 the build folder must exist before
+that command (``mkdir build``), because their kit update rule writes its log
+into it before any rule makes it. From commit 7d722d1 on, the rule makes it.
+
 .. image:: ../runs/edec_layout.png
    :width: 480
 

@@ -258,5 +258,7 @@ Records
   release 1.7's.
 * ``release_1_8.rst``: release 1.8, revision C laid out again with its port
   mends, with setup by class and the release run's phases.
+* ``clean_checkout.rst``: ``make signoff`` on a fresh clone with no build
+  folder, its phases, and the CI run's first step there.
 * ``signoff.csv``: the figures of the latest recorded runs of the levels,
   written by the sign-off command.
